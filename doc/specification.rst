@@ -533,9 +533,73 @@ Crossing
 The egress FIFO is the only data crossing. It has eight entries of one full
 beat each (kind, data, count, end mask and match vectors), and its Gray-coded
 pointers cross through ``jpf_sync``. Eight entries cover the pointers' round
-trip of about three cycles each way at one beat a host cycle. Every path
-across (pointers, entries and carried resets) is bounded by a maximum delay of
-one ``core_clk`` period without clock latency and has no hold check.
+trip of about three cycles each way at one beat a host cycle.
+
+The table lists every signal that crosses between the clocks or comes from an
+asynchronous reset input, with the scheme under which sign-off's crossing
+check takes it. The registers are named as in the netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Launched by
+     - Captured by
+     - Scheme
+   * - ``core_rst_n``, ``host_rst_n``
+     - the reset ports
+     - both flops of their ``jpf_reset_sync`` (``u_core_reset.stages``,
+       ``u_host_reset.stages``) at the asynchronous clear
+     - reset synchronizer, in ``func``
+   * - core reset, carried
+     - ``u_core_reset.stages[1]`` (``core_clk``)
+     - ``u_egress_fifo.u_to_host`` (``host_clk``)
+     - two-flop synchronizer
+   * - host reset, carried
+     - ``u_host_reset.stages[1]`` (``host_clk``)
+     - ``u_egress_fifo.u_to_core`` (``core_clk``)
+     - two-flop synchronizer
+   * - write pointer, Gray code
+     - ``write_gray[2:0]`` and ``write_pointer[3]``
+     - ``u_to_host``
+     - two-flop synchronizer
+   * - read pointer, Gray code
+     - ``read_gray``
+     - ``u_to_core``
+     - two-flop synchronizer
+   * - stop and cleared flags
+     - ``write_stopped``, and ``read_stopped`` and ``read_cleared_flag``
+     - ``u_to_host``, ``u_to_core``
+     - two-flop synchronizer
+   * - FIFO entries
+     - ``u_egress_fifo.entry[0..7].beat`` (``core_clk``, gated)
+     - the output registers of ``jpf_egress`` and its ``inside_record``
+       (``host_clk``)
+     - qualified by the synchronized write pointer
+
+The top bit of a Gray pointer equals that of the binary pointer, so synthesis
+keeps one register for both and the write pointer's top bit crosses from
+``write_pointer[3]``. Each flag is a level that holds until the other end has
+answered it, and a carried reset lasts at least the minimum reset length, so a
+two-flop synchronizer sees every change. An entry is written at the same
+``core_clk`` edge that advances the write pointer. The pointer needs two
+``host_clk`` edges to cross, and ``jpf_egress`` captures the entry that the read
+pointer selects only in a cycle in which it sends, which it does only while the
+synchronized write pointer differs from the read pointer. An entry is
+therefore captured at least two ``host_clk`` periods after it was written,
+while its path is bounded by one ``core_clk`` period.
+
+Every path from ``core_clk`` to ``host_clk`` (write pointer, flags, entries and
+the carried core reset) is bounded by a maximum delay of one ``core_clk`` period
+without clock latency, and every path back by one ``host_clk`` period. Neither
+direction has a hold check. The bound keeps the bits of a Gray pointer within
+one code of each other when they reach the first stages.
+
+In ``shift`` every flop takes its scan input and ``test_mode`` bypasses the
+reset synchronizers, so no functional data crosses. The scan chains stay
+inside one clock: chains 0 to 10 hold the ``core_clk`` flops and chain 11 the
+``host_clk`` flops. A synchronizer's first stage is followed by its second
+stage in its chain, and no chain ends on a first stage.
 
 Resets
 ^^^^^^

@@ -41,6 +41,57 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core_reset.stages"]
+reason = "core_rst_n clears both flops of the core reset synchronizer asynchronously and is released through them in core_clk"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["host_rst_n"]
+to = ["u_host_reset.stages"]
+reason = "host_rst_n clears both flops of the host reset synchronizer asynchronously and is released through them in host_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.stages[1]"]
+to = ["u_egress_fifo.u_to_host.first[5]"]
+reason = "the core reset is carried into host_clk through a jpf_sync, so that the read end of the egress FIFO stops while the write end is in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_host_reset.stages[1]"]
+to = ["u_egress_fifo.u_to_core.first[6]"]
+reason = "the host reset is carried into core_clk through a jpf_sync, so that the write end of the egress FIFO stops while the read end is in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_egress_fifo.write_gray", "u_egress_fifo.write_pointer[3]"]
+to = ["u_egress_fifo.u_to_host.first[0]", "u_egress_fifo.u_to_host.first[1]", "u_egress_fifo.u_to_host.first[2]", "u_egress_fifo.u_to_host.first[3]"]
+reason = "Gray-coded write pointer of the egress FIFO. Its top bit equals the binary pointer's, so synthesis keeps write_pointer[3] for both."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_egress_fifo.read_gray"]
+to = ["u_egress_fifo.u_to_core.first[0]", "u_egress_fifo.u_to_core.first[1]", "u_egress_fifo.u_to_core.first[2]", "u_egress_fifo.u_to_core.first[3]"]
+reason = "Gray-coded read pointer of the egress FIFO"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_egress_fifo.write_stopped", "u_egress_fifo.read_stopped", "u_egress_fifo.read_cleared_flag"]
+to = ["u_egress_fifo.u_to_host.first[4]", "u_egress_fifo.u_to_core.first[5]", "u_egress_fifo.u_to_core.first[4]"]
+reason = "stop and cleared flags of the egress FIFO's reset handshake, each a level that holds until the other end has answered it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_egress_fifo.entry[*].beat"]
+to = ["u_egress.out_kind", "u_egress.out_data", "u_egress.out_count", "u_egress.out_end", "u_egress.out_match", "u_egress.inside_record"]
+reason = "egress FIFO entries, written in core_clk and read in host_clk by the read pointer, and taken by u_egress only when it sends, which it does only after the synchronized write pointer shows them written"
+
 # Port budgets for the ports and modes that the locked limits leave out, as
 # the specification gives them: the scan ports take a quarter of the period in
 # every mode, the stream ports keep their budgets in the shift mode, and clock,
