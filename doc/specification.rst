@@ -387,16 +387,21 @@ macros, so a row of 1,024 bits holds four chunks, and chunk ``i`` lies in row
 ``i div 4``, column ``i mod 4``. Columns 0 and 1 form pair A and columns 2 and
 3 pair B. Every macro makes one access a cycle.
 
-A chunk is written once, when the last group of the chunk leaves E2, so writes
-come at most one a cycle and in column order. The packer reads both chunks of
-one pair of one row in a cycle, and never the same pair in two cycles running.
-A write to the pair that is being read waits one cycle in a 256-bit holding
-register. In the next cycle the reader is on the other pair or idle, so the
-held write goes in, together with the new write if that one falls in the same
-pair. If the new write falls in the pair that is now being read, it becomes
-the held write. One holding register is thus enough, and no write waits more
-than one cycle. A reader that follows a record in order alternates the pairs
-by itself, so it takes two chunks a cycle while the writes go on at one.
+A chunk is captured once, when the last group of the chunk leaves E2, into
+the write stage of its two macros, registers that stand beside them. It is
+written from there in the next cycle, so writes come at most one a cycle and
+in column order, and the path into each macro starts at flops next to it. The
+packer reads both chunks of one pair of one row in a cycle, and never the same
+pair in two cycles running. A staged write to the pair that is being read
+waits one more cycle in its stage. In the next cycle the reader is on the
+other pair or idle, so the write goes in then. The next chunk of the same
+column arrives four chunks later, so one stage per column is enough. The
+packer counts a chunk as written only once it is in the macro. At most the two
+newest chunks are staged, and those are the two that it still treats as
+unwritten, so a read never uses a row whose write is still waiting. Assertions
+in the record buffer check each of these steps. A reader that follows a record
+in order alternates the pairs by itself, so it takes two chunks a cycle while
+the writes go on at one.
 
 Record descriptors
 ^^^^^^^^^^^^^^^^^^

@@ -48,10 +48,12 @@ final: route
 	$(ORFS) finish
 
 # The whole sign-off on a build from this checkout, then the project's own
-# checks. It takes hours, so CI leaves it out. The own checks run even after a
-# sign-off failure, so that one run shows every miss.
+# checks and the floorplan check on the final database. It takes hours, so CI
+# leaves it out. The own checks run even after a sign-off failure, so that one
+# run shows every miss.
 signoff: final
-	signoff run signoff/jpf.toml -D variant=$(FLOW_VARIANT); status=$$?; $(MAKE) own-checks && exit $$status
+	signoff run signoff/jpf.toml -D variant=$(FLOW_VARIANT); status=$$?; \
+	  $(MAKE) own-checks check-floorplan CHECKS_DB=$(FLOW_RESULTS)/6_final.odb CHECK_DB=$(FLOW_RESULTS)/6_final.odb && exit $$status
 
 # Constraints and taps before routing, on the globally placed database
 early: gpl

@@ -427,16 +427,18 @@ module jpf_events
     end
   end
 
-  // The lanes whose rank falls in the next group are found a cycle ahead, to
-  // keep the rank comparison off the selects.
-  logic [31:0] lane_in_group;
+  // The lanes of each slot of the next group are found a cycle ahead, to keep
+  // the rank comparison and its fan-out off the selects.
+  logic [SLOTS-1:0][31:0] slot_lanes;
 
   always_ff @(posedge clock) begin
-    for (int l = 0; l < 32; l++) begin
-      if (advance) begin
-        lane_in_group[l] <= lane_rank[l][4:2] == 3'd0;
-      end else if (!holding) begin
-        lane_in_group[l] <= c3_rank[l][4:2] == group_index + 3'd1;
+    for (int i = 0; i < SLOTS; i++) begin
+      for (int l = 0; l < 32; l++) begin
+        if (advance) begin
+          slot_lanes[i][l] <= lane_rank[l] == 5'(i);
+        end else if (!holding) begin
+          slot_lanes[i][l] <= c3_rank[l] == {group_index + 3'd1, 2'(i)};
+        end
       end
     end
   end
@@ -454,9 +456,7 @@ module jpf_events
     for (int i = 0; i < SLOTS; i++) begin
       logic [4:0] wanted;
       wanted = {group_index, 2'(i)};
-      for (int l = 0; l < 32; l++) begin
-        gap_select[i][l] = lane_in_group[l] && c3_rank[l][1:0] == 2'(i);
-      end
+      gap_select[i] = slot_lanes[i];
       event_select[i] = gap_select[i] & c3_event;
       select_valid[i] = c3_is_data && {1'b0, wanted} < c3_count;
       select_lane[i] = encode(event_select[i]);

@@ -76,10 +76,12 @@ module jpf_keyhash
     return {value[24:0], value[31:25]} ^ (value & ~{value[12:0], value[31:13]}) ^ turned_constant;
   endfunction
 
-  // Seed
+  // Seed, one copy for each block of eight lanes. A single register fed all
+  // 32 lanes through a buffer tree of about 200 ps, so the copies are kept
+  // apart from synthesis's register merging.
   logic        seed_write;
   logic        seed_clock;
-  logic [31:0] seed;
+  logic [3:0][31:0] seed;
 
   assign seed_write = c3_valid && c3_kind == IN_CONFIG && c3_data[15:0] == ADDRESS_SEED;
 
@@ -90,11 +92,13 @@ module jpf_keyhash
     .gated_clock (seed_clock)
   );
 
-  always_ff @(posedge seed_clock) begin
-    if (reset) begin
-      seed <= '0;
-    end else begin
-      seed <= c3_data[159:128];
+  (* keep *) always_ff @(posedge seed_clock) begin
+    for (int b = 0; b < 4; b++) begin
+      if (reset) begin
+        seed[b] <= '0;
+      end else begin
+        seed[b] <= c3_data[159:128];
+      end
     end
   end
 
@@ -105,7 +109,7 @@ module jpf_keyhash
     for (int l = 0; l < CHUNK_BYTES; l++) begin
       logic [31:0] mixed;
       logic [31:0] chi;
-      mixed = {4{c3_data[8*l +: 8]}} ^ seed ^ TERM_CONSTANT;
+      mixed = {4{c3_data[8*l +: 8]}} ^ seed[l / 8] ^ TERM_CONSTANT;
       for (int j = 0; j < 32; j++) begin
         chi[j] = mixed[j] ^ (~mixed[(j + 1) % 32] & mixed[(j + 2) % 32]);
       end

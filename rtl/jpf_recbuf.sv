@@ -7,8 +7,9 @@
 // the descriptor queue, and descriptors_low holds the event stage when the
 // queue is nearly full.
 // Columns 0 and 1 form pair A and columns 2 and 3 pair B. jpf_pack reads an
-// aligned pair each cycle and never the same pair twice running, so a write
-// blocked by a read goes one cycle later from a single holding register.
+// aligned pair each cycle and never the same pair twice running. A chunk is
+// written from a stage beside its banks a cycle after it arrives, or two when
+// a read of its pair comes first.
 module jpf_recbuf
   import jpf_pkg::*;
 (
@@ -529,44 +530,33 @@ module jpf_recbuf
     end
   end
 
-  // Buffer writes
-  logic         held_valid;
-  logic [9:0]   held_chunk;
-  logic [255:0] held_data;
-  logic         held_clock;
-  logic         new_blocked;
-  logic         new_goes;
-  logic         held_goes;
+  // Buffer writes. Every chunk is captured into the write stage of its two
+  // banks and written in the next cycle. When jpf_pack reads that pair in that
+  // cycle, the read goes first and the write follows a cycle later. The reader
+  // never reads one pair two cycles running, so the retry always goes, and the
+  // next chunk of the column comes four chunks later.
+  logic [3:0] stage_capture;
+  logic [3:0] stage_fresh;
+  logic [3:0] stage_retry;
+  logic [3:0] stage_goes;
+  logic [3:0] column_reads;
 
-  assign held_goes = held_valid && !(read_valid && read_half == held_chunk[1]);
-  assign new_blocked = read_valid && read_half == received[1];
-  assign new_goes = chunk_arrives && !new_blocked;
+  for (genvar c = 0; c < 4; c++) begin : column
+    assign stage_capture[c] = chunk_arrives && received[1:0] == 2'(c);
+    assign column_reads[c] = read_valid && read_half == 1'(c / 2);
+    assign stage_goes[c] = stage_retry[c] || (stage_fresh[c] && !column_reads[c]);
+  end
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      held_valid <= 1'b0;
+      stage_fresh <= '0;
+      stage_retry <= '0;
       committed <= '0;
     end else begin
-      held_valid <= chunk_arrives && new_blocked;
-      committed <= committed + 11'(held_goes) + 11'(new_goes);
+      stage_fresh <= stage_capture;
+      stage_retry <= stage_fresh & column_reads;
+      committed <= committed + 11'(stage_goes[0]) + 11'(stage_goes[1]) + 11'(stage_goes[2]) + 11'(stage_goes[3]);
     end
-  end
-
-  always_ff @(posedge clock) begin
-    if (chunk_arrives && new_blocked) begin
-      held_chunk <= received[9:0];
-    end
-  end
-
-  jpf_clock_gate u_held_gate (
-    .clock       (clock),
-    .enable      (chunk_arrives && new_blocked),
-    .test_enable (scan_en),
-    .gated_clock (held_clock)
-  );
-
-  always_ff @(posedge held_clock) begin
-    held_data <= group.chunk_data;
   end
 
   // Banks
@@ -574,39 +564,18 @@ module jpf_recbuf
   logic         read_half_returning;
 
   for (genvar k = 0; k < 8; k++) begin : bank
-    localparam logic [1:0] COLUMN = 2'(k / 2);
-    logic         reads;
-    logic         held_writes;
-    logic         new_writes;
-    logic [7:0]   address;
-    logic [127:0] write_data;
-
-    assign reads = read_valid && read_half == COLUMN[1];
-    assign held_writes = held_goes && held_chunk[1:0] == COLUMN;
-    assign new_writes = new_goes && received[1:0] == COLUMN;
-
-    always_comb begin
-      if (reads) begin
-        address = read_row;
-      end else if (held_writes) begin
-        address = held_chunk[9:2];
-      end else begin
-        address = received[9:2];
-      end
-      if (held_writes) begin
-        write_data = held_data[128*(k%2) +: 128];
-      end else begin
-        write_data = group.chunk_data[128*(k%2) +: 128];
-      end
-    end
+    localparam int COLUMN = k / 2;
 
     jpf_sram_256x128 u_sram (
-      .clock      (clock),
-      .enable     (reads || held_writes || new_writes),
-      .write      (!reads),
-      .address    (address),
-      .write_data (write_data),
-      .read_data  (bank_read_data[k])
+      .clock           (clock),
+      .scan_en         (scan_en),
+      .capture         (stage_capture[COLUMN]),
+      .capture_address (received[9:2]),
+      .capture_data    (group.chunk_data[128*(k%2) +: 128]),
+      .write           (stage_goes[COLUMN]),
+      .read            (column_reads[COLUMN]),
+      .read_address    (read_row),
+      .read_data       (bank_read_data[k])
     );
   end
 
@@ -630,7 +599,15 @@ module jpf_recbuf
 
   always_ff @(posedge clock) begin
     if (!reset) begin
-      assert (!(held_valid && !held_goes));
+      assert ((stage_retry & column_reads) == '0);
+      assert ((stage_capture & (stage_fresh | stage_retry)) == '0);
+      // A staged chunk is always one of the two that jpf_pack still counts as
+      // unwritten, and writes go in chunk order, so no read uses a row before
+      // its write has gone in.
+      assert (11'(received - committed) <= 11'd2);
+      for (int c = 0; c < 4; c++) begin
+        assert (!((stage_fresh[c] || stage_retry[c]) && 2'(2'(c) - committed[1:0]) > 2'd1));
+      end
       assert (!(chunk_arrives && group.chunk_index != received[9:0]));
       assert (waiting <= position_t'(QUEUE));
       assert (!(group.valid && ends_in_group > ENDS_PER_GROUP));
