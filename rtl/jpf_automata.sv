@@ -216,6 +216,23 @@ module jpf_automata
     end
   end
 
+  // T: where the first row of each composed row comes from, one-hot over
+  // slot 0, slot 1 and none. Each automaton has its own copy, kept apart in
+  // synthesis, because one register steering all 192 bits of a row took
+  // most of the cycle in its buffer tree on the die.
+  logic [AUTOMATA-1:0][1:0] first_of_slot2;
+  logic [AUTOMATA-1:0][2:0] first_of_slot3;
+
+  for (genvar q = 0; q < AUTOMATA; q++) begin : automaton
+    (* keep *)
+    always_ff @(posedge clock) begin
+      first_of_slot2[q] <= {!chained_early[2][0], chained_early[2][0]};
+      first_of_slot3[q] <= {!chained_early[3][0] && !chained_early[3][1],
+                            !chained_early[3][0] && chained_early[3][1],
+                            chained_early[3][0]};
+    end
+  end
+
   // A1: where each vector comes from. The events are run on atoms: the
   // vectors at the start of the cycle (top, next and the four stack levels
   // on top) and the row lookup of each slot.
@@ -346,22 +363,6 @@ module jpf_automata
     end
   end
 
-  // The row of the first lookup followed by the row of the second
-  function automatic logic [ROW_BITS-1:0] compose(input logic [ROW_BITS-1:0] first, input logic [ROW_BITS-1:0] second);
-    logic [ROW_BITS-1:0] result;
-    result = '0;
-    for (int q = 0; q < AUTOMATA; q++) begin
-      for (int v = 0; v < STATES; v++) begin
-        for (int w = 0; w < STATES; w++) begin
-          if (first[ROW_BITS/AUTOMATA*q + STATE_BITS*v +: STATE_BITS] == STATE_BITS'(w)) begin
-            result[ROW_BITS/AUTOMATA*q + STATE_BITS*v +: STATE_BITS] = second[ROW_BITS/AUTOMATA*q + STATE_BITS*w +: STATE_BITS];
-          end
-        end
-      end
-    end
-    return result;
-  endfunction
-
   // Checks
   always_ff @(posedge clock) begin
     if (!reset) begin
@@ -371,21 +372,7 @@ module jpf_automata
     end
   end
 
-  // A1: transition rows, composed for a chained slot. Only slots 2 and 3
-  // can be chained.
-  logic [SLOTS-1:0][ROW_BITS-1:0] row;
-  logic [ROW_BITS-1:0]            first_of_last;
-
-  assign first_of_last = chained[3][0] ? rows[0] : rows[1];
-
-  always_ff @(posedge clock) begin
-    row[0] <= rows[0];
-    row[1] <= rows[1];
-    row[2] <= chained[2][0] ? compose(rows[0], rows[2]) : rows[2];
-    row[3] <= chained[3][0] || chained[3][1] ? compose(first_of_last, rows[3]) : rows[3];
-  end
-
-  // A2: row lookups
+  // Row lookup of a vector
   function automatic state_vector_t lookup(input logic [ROW_BITS-1:0] table_row, input state_vector_t from);
     state_vector_t result;
     result = '0;
@@ -398,6 +385,43 @@ module jpf_automata
     end
     return result;
   endfunction
+
+  // A1: transition rows, composed for a chained slot. Only slots 2 and 3
+  // can be chained. Entry v of a composed row is the second row's entry at
+  // the state that the first row gives from v, and a slot that is not
+  // chained reads its own row at v itself.
+  logic [SLOTS-1:0][ROW_BITS-1:0] row;
+  state_vector_t [STATES-1:0]     start_of_slot2;
+  state_vector_t [STATES-1:0]     start_of_slot3;
+
+  always_comb begin
+    for (int v = 0; v < STATES; v++) begin
+      for (int q = 0; q < AUTOMATA; q++) begin
+        start_of_slot2[v][STATE_BITS*q +: STATE_BITS] =
+            (rows[0][ROW_BITS/AUTOMATA*q + STATE_BITS*v +: STATE_BITS] & {STATE_BITS{first_of_slot2[q][0]}})
+          | (STATE_BITS'(v) & {STATE_BITS{first_of_slot2[q][1]}});
+        start_of_slot3[v][STATE_BITS*q +: STATE_BITS] =
+            (rows[0][ROW_BITS/AUTOMATA*q + STATE_BITS*v +: STATE_BITS] & {STATE_BITS{first_of_slot3[q][0]}})
+          | (rows[1][ROW_BITS/AUTOMATA*q + STATE_BITS*v +: STATE_BITS] & {STATE_BITS{first_of_slot3[q][1]}})
+          | (STATE_BITS'(v) & {STATE_BITS{first_of_slot3[q][2]}});
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    row[0] <= rows[0];
+    row[1] <= rows[1];
+    for (int v = 0; v < STATES; v++) begin
+      state_vector_t after2;
+      state_vector_t after3;
+      after2 = lookup(rows[2], start_of_slot2[v]);
+      after3 = lookup(rows[3], start_of_slot3[v]);
+      for (int q = 0; q < AUTOMATA; q++) begin
+        row[2][ROW_BITS/AUTOMATA*q + STATE_BITS*v +: STATE_BITS] <= after2[STATE_BITS*q +: STATE_BITS];
+        row[3][ROW_BITS/AUTOMATA*q + STATE_BITS*v +: STATE_BITS] <= after3[STATE_BITS*q +: STATE_BITS];
+      end
+    end
+  end
 
   // A2: the loop. Every result is one lookup of an atom of the start of the
   // cycle and a one-hot choice.

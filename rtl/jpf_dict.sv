@@ -40,7 +40,9 @@ module jpf_dict
     // Read or write
     assign lookup[k] = group.valid && group.slots[k].valid && group.slots[k].key;
     assign enable = lookup[k] || dict_write;
-    assign address = dict_write ? dict_address : group.slots[k].key_hash[7:0];
+    // A configuration beat carries no events, so the lookup alone steers the
+    // address, and the configuration decode stays off the path to the macro.
+    assign address = lookup[k] ? group.slots[k].key_hash[7:0] : dict_address;
 
     jpf_sram_256x64 u_sram (
       .clock      (clock),
@@ -69,6 +71,13 @@ module jpf_dict
       end else begin
         key_class[k] = '0;
       end
+    end
+  end
+
+  // Checks
+  always_ff @(posedge clock) begin
+    if (!reset) begin
+      assert (!(dict_write && |lookup));
     end
   end
 
