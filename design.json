@@ -4,6 +4,7 @@
     "rtl/jpf_pkg.sv",
     "rtl/jpf_sync.sv",
     "rtl/jpf_reset_sync.sv",
+    "rtl/jpf_reset_copy.sv",
     "rtl/jpf_clock_gate.sv",
     "rtl/jpf_sram_256x64.sv",
     "rtl/jpf_sram_64x256.sv",

@@ -58,8 +58,9 @@ set_input_delay {*}$host_outside -min 0 $test_controls -add_delay
 
 # Resets
 # core_rst_n and host_rst_n are asserted asynchronously and released through a
-# jpf_reset_sync in their own clock, so they have no input delay. One period of
-# that clock bounds each release instead.
+# jpf_reset_sync in their own clock, so they have no input delay. core_rst_n
+# also clears the units' reset copies (jpf_reset_copy) across the die. One
+# period of the port's clock bounds each release instead.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports core_rst_n]
 # An asynchronous input has no hold relation to any clock.
 set_false_path -hold -from [get_ports core_rst_n]

@@ -323,7 +323,9 @@ Resets
 ------
 
 Each reset is asserted asynchronously and released through a two-stage
-synchronizer in its own clock. In test mode the synchronizers are bypassed.
+synchronizer in its own clock. The core reset then passes through one more
+register in each unit, so the engine leaves it one ``core_clk`` edge after the
+synchronizer. In test mode the synchronizers and these registers are bypassed.
 Each reset must be held low for at least 20 ns with both clocks running. That
 is 16 ``host_clk`` cycles and 21 ``core_clk`` cycles, and it covers the
 synchronizers and the handshake that stops and clears both ends of the egress
@@ -339,9 +341,9 @@ FIFO. The two resets may be asserted and released in any order.
      - ``in_credit`` low from the first ``core_clk`` edge of the reset. Beats
        in flight are lost, configuration returns to its reset values (tables
        keep their contents) and counters clear. Eight credits follow the
-       release, one a cycle. The first is driven after the fifth ``core_clk``
+       release, one a cycle. The first is driven after the sixth ``core_clk``
        rising edge after ``core_rst_n`` rises, so the storage interface
-       samples it at the sixth.
+       samples it at the seventh.
      - Beats in the egress FIFO are lost. The credit count is kept. If the
        fabric holds part of a record, one aborted-record beat is sent first.
    * - ``host_rst_n`` alone

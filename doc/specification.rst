@@ -554,10 +554,11 @@ check takes it. The registers are named as in the netlist.
    * - ``core_rst_n``, ``host_rst_n``
      - the reset ports
      - both flops of their ``jpf_reset_sync`` (``u_core_reset.stages``,
-       ``u_host_reset.stages``) at the asynchronous clear
+       ``u_host_reset.stages``) and, for ``core_rst_n``, the twelve unit
+       copies (``u_*_reset.released``) at the asynchronous clear
      - reset synchronizer, in ``func``
    * - core reset, carried
-     - ``u_core_reset.stages[1]`` (``core_clk``)
+     - ``u_egress_fifo_reset.released`` (``core_clk``)
      - ``u_egress_fifo.u_to_host`` (``host_clk``)
      - two-flop synchronizer
    * - host reset, carried
@@ -611,14 +612,29 @@ Resets
 
 ``core_rst_n`` and ``host_rst_n`` each pass through a ``jpf_reset_sync`` in
 their own clock, which asserts its output asynchronously and releases it after
-two edges. Its outputs are the active-high synchronous resets ``reset`` and
-``host_reset``. Only the synchronizer flops have an asynchronous reset, because
-the ASAP7 scan flops have no asynchronous reset pin. Every control register
+two edges. Its outputs are the active-high synchronous resets ``core_reset`` and
+``host_reset``. Only the synchronizer flops and the units' reset copies below
+have an asynchronous reset, because the ASAP7 scan flops have no asynchronous
+reset pin. Every control register
 (valid bits, pointers, counters, state and credit counts) is reset
 synchronously, and pure data registers are not reset. In ``test_mode`` the
 synchronizers are bypassed so that scan controls both resets. The minimum
 length of each reset and what the ports do around it are given in the interface
 document, Resets.
+
+``core_reset`` would reach about 20,000 flops across the whole core from one
+flop, which leaves too little of the cycle for its buffer tree. Each of the
+twelve units that have a reset therefore takes it from a copy of its own
+(``jpf_reset_copy``), one register that the placer puts among the unit's flops,
+so that the unit's tree has a whole cycle. Every copy takes ``core_reset``, so
+all units leave reset at the same edge, one edge after the synchronizer. The
+copies are cleared asynchronously by ``core_rst_n`` like the synchronizer's own
+flops, so the reset still takes hold at once, and no unit runs a cycle on the
+random state of power-up. They are kept through synthesis, which would
+otherwise merge them into one register. In ``test_mode`` each copy is bypassed
+like the synchronizer, so ``core_rst_n`` sets every unit's reset directly in
+both the shift and the capture cycles, and the copies, which have no scan
+twin, stay out of the chains.
 
 Each reset is also carried into the other domain, so that a reset of either
 side clears both ends of the egress FIFO. Carrying it naively fails in two

@@ -31,7 +31,7 @@ module jpf
   output logic [11:0]  scan_out
 );
 
-  logic reset;
+  logic core_reset;
   logic host_reset;
 
   group_t   group;
@@ -49,7 +49,7 @@ module jpf
     .clock     (core_clk),
     .reset_n   (core_rst_n),
     .test_mode (test_mode),
-    .reset     (reset)
+    .reset     (core_reset)
   );
 
   jpf_reset_sync u_host_reset (
@@ -57,6 +57,118 @@ module jpf
     .reset_n   (host_rst_n),
     .test_mode (test_mode),
     .reset     (host_reset)
+  );
+
+  // Core reset copies
+  // Each unit takes its reset from a copy of its own, placed among the unit's
+  // flops, so that its reset tree has a whole cycle.
+  logic ingress_reset;
+  logic classify_reset;
+  logic events_reset;
+  logic keyhash_reset;
+  logic config_reset;
+  logic dict_reset;
+  logic automata_reset;
+  logic predicates_reset;
+  logic status_reset;
+  logic recbuf_reset;
+  logic pack_reset;
+  logic egress_fifo_reset;
+
+  jpf_reset_copy u_ingress_reset (
+    .clock     (core_clk),
+    .reset_n   (core_rst_n),
+    .test_mode (test_mode),
+    .reset_in  (core_reset),
+    .reset     (ingress_reset)
+  );
+
+  jpf_reset_copy u_classify_reset (
+    .clock     (core_clk),
+    .reset_n   (core_rst_n),
+    .test_mode (test_mode),
+    .reset_in  (core_reset),
+    .reset     (classify_reset)
+  );
+
+  jpf_reset_copy u_events_reset (
+    .clock     (core_clk),
+    .reset_n   (core_rst_n),
+    .test_mode (test_mode),
+    .reset_in  (core_reset),
+    .reset     (events_reset)
+  );
+
+  jpf_reset_copy u_keyhash_reset (
+    .clock     (core_clk),
+    .reset_n   (core_rst_n),
+    .test_mode (test_mode),
+    .reset_in  (core_reset),
+    .reset     (keyhash_reset)
+  );
+
+  jpf_reset_copy u_config_reset (
+    .clock     (core_clk),
+    .reset_n   (core_rst_n),
+    .test_mode (test_mode),
+    .reset_in  (core_reset),
+    .reset     (config_reset)
+  );
+
+  jpf_reset_copy u_dict_reset (
+    .clock     (core_clk),
+    .reset_n   (core_rst_n),
+    .test_mode (test_mode),
+    .reset_in  (core_reset),
+    .reset     (dict_reset)
+  );
+
+  jpf_reset_copy u_automata_reset (
+    .clock     (core_clk),
+    .reset_n   (core_rst_n),
+    .test_mode (test_mode),
+    .reset_in  (core_reset),
+    .reset     (automata_reset)
+  );
+
+  jpf_reset_copy u_predicates_reset (
+    .clock     (core_clk),
+    .reset_n   (core_rst_n),
+    .test_mode (test_mode),
+    .reset_in  (core_reset),
+    .reset     (predicates_reset)
+  );
+
+  jpf_reset_copy u_status_reset (
+    .clock     (core_clk),
+    .reset_n   (core_rst_n),
+    .test_mode (test_mode),
+    .reset_in  (core_reset),
+    .reset     (status_reset)
+  );
+
+  jpf_reset_copy u_recbuf_reset (
+    .clock     (core_clk),
+    .reset_n   (core_rst_n),
+    .test_mode (test_mode),
+    .reset_in  (core_reset),
+    .reset     (recbuf_reset)
+  );
+
+  jpf_reset_copy u_pack_reset (
+    .clock     (core_clk),
+    .reset_n   (core_rst_n),
+    .test_mode (test_mode),
+    .reset_in  (core_reset),
+    .reset     (pack_reset)
+  );
+
+  jpf_reset_copy u_egress_fifo_reset (
+    .clock     (core_clk),
+    .reset_n   (core_rst_n),
+    .test_mode (test_mode),
+    .reset_in  (core_reset),
+    .reset     (egress_fifo_reset)
   );
 
   // Ingress and classification
@@ -75,7 +187,7 @@ module jpf
 
   jpf_ingress u_ingress (
     .clock       (core_clk),
-    .reset       (reset),
+    .reset       (ingress_reset),
     .scan_en     (scan_en),
     .in_valid    (in_valid),
     .in_kind     (in_kind),
@@ -91,7 +203,7 @@ module jpf
 
   jpf_classify u_classify (
     .clock           (core_clk),
-    .reset           (reset),
+    .reset           (classify_reset),
     .advance         (advance),
     .beat_valid      (beat_valid),
     .beat_kind       (beat_kind),
@@ -134,7 +246,7 @@ module jpf
 
   jpf_events u_events (
     .clock            (core_clk),
-    .reset            (reset),
+    .reset            (events_reset),
     .c2_valid         (c2_valid),
     .c2_kind          (c2_kind),
     .c2_data          (c2_data),
@@ -174,7 +286,7 @@ module jpf
 
   jpf_keyhash u_keyhash (
     .clock            (core_clk),
-    .reset            (reset),
+    .reset            (keyhash_reset),
     .scan_en          (scan_en),
     .c3_valid         (c3_valid),
     .c3_kind          (c3_kind),
@@ -233,7 +345,7 @@ module jpf
 
   jpf_config #(.NUM_PREDICATES(NUM_PREDICATES)) u_config (
     .clock           (core_clk),
-    .reset           (reset),
+    .reset           (config_reset),
     .scan_en         (scan_en),
     .group           (group),
     .dict_write      (dict_write),
@@ -264,7 +376,7 @@ module jpf
 
   jpf_dict u_dict (
     .clock        (core_clk),
-    .reset        (reset),
+    .reset        (dict_reset),
     .group        (group),
     .dict_write   (dict_write),
     .dict_address (dict_address),
@@ -285,7 +397,7 @@ module jpf
 
   jpf_automata u_automata (
     .clock             (core_clk),
-    .reset             (reset),
+    .reset             (automata_reset),
     .scan_en           (scan_en),
     .group             (group),
     .rows              (rows),
@@ -300,7 +412,7 @@ module jpf
   // Predicates, verdicts and status
   jpf_predicates #(.NUM_PREDICATES(NUM_PREDICATES)) u_predicates (
     .clock             (core_clk),
-    .reset             (reset),
+    .reset             (predicates_reset),
     .scan_en           (scan_en),
     .group             (group),
     .constant_write    (constant_write),
@@ -321,7 +433,7 @@ module jpf
 
   jpf_status #(.NUM_PREDICATES(NUM_PREDICATES)) u_status (
     .clock              (core_clk),
-    .reset              (reset),
+    .reset              (status_reset),
     .scan_en            (scan_en),
     .group              (group),
     .record_verdicts    (record_verdicts),
@@ -353,7 +465,7 @@ module jpf
 
   jpf_recbuf u_recbuf (
     .clock              (core_clk),
-    .reset              (reset),
+    .reset              (recbuf_reset),
     .scan_en            (scan_en),
     .group              (group),
     .verdicts           (verdicts),
@@ -390,7 +502,7 @@ module jpf
 
   jpf_pack u_pack (
     .clock              (core_clk),
-    .reset              (reset),
+    .reset              (pack_reset),
     .scan_en            (scan_en),
     .descriptor_waiting (descriptor_waiting),
     .head_ready         (head_ready),
@@ -436,7 +548,7 @@ module jpf
 
   jpf_egress_fifo u_egress_fifo (
     .clock        (core_clk),
-    .reset        (reset),
+    .reset        (egress_fifo_reset),
     .host_clock   (host_clk),
     .host_reset   (host_reset),
     .scan_en      (scan_en),

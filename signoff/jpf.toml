@@ -46,8 +46,8 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n"]
-to = ["u_core_reset.stages"]
-reason = "core_rst_n clears both flops of the core reset synchronizer asynchronously and is released through them in core_clk"
+to = ["u_core_reset.stages", "u_*_reset.released"]
+reason = "core_rst_n clears both flops of the core reset synchronizer and the units' reset copies asynchronously, and is released through them in core_clk"
 
 [[crossing]]
 scheme = "reset"
@@ -58,7 +58,7 @@ reason = "host_rst_n clears both flops of the host reset synchronizer asynchrono
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_reset.stages[1]"]
+from = ["u_egress_fifo_reset.released"]
 to = ["u_egress_fifo.u_to_host.first[5]"]
 reason = "the core reset is carried into host_clk through a jpf_sync, so that the read end of the egress FIFO stops while the write end is in reset"
 
@@ -142,6 +142,11 @@ driver = "BUFx2_ASAP7_75t_L"
 [[coverage.exclude]]
 module = "jpf_reset_sync"
 text = ["assign reset = test_mode ? !reset_n : !stages[1];"]
+reason = "test_mode is high only in the shift mode, where scan drives the resets; the functional runs hold it low as the interface requires"
+
+[[coverage.exclude]]
+module = "jpf_reset_copy"
+text = ["assign reset = test_mode ? !reset_n : !released;"]
 reason = "test_mode is high only in the shift mode, where scan drives the resets; the functional runs hold it low as the interface requires"
 
 [[coverage.exclude]]

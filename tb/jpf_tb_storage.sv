@@ -191,11 +191,11 @@ module jpf_tb_storage (
         edges_since_release++;
       end
       if (check_release_credits) begin
-        if (edges_since_release <= 5 && in_credit) begin
-          fail($sformatf("in_credit at edge %0d after the core reset, before the sixth", edges_since_release));
+        if (edges_since_release <= 6 && in_credit) begin
+          fail($sformatf("in_credit at edge %0d after the core reset, before the seventh", edges_since_release));
         end
-        if (edges_since_release >= 6 && edges_since_release <= 13 && !in_credit) begin
-          fail($sformatf("no credit at edge %0d after the core reset; eight are due from the sixth", edges_since_release));
+        if (edges_since_release >= 7 && edges_since_release <= 14 && !in_credit) begin
+          fail($sformatf("no credit at edge %0d after the core reset; eight are due from the seventh", edges_since_release));
         end
       end
       if (in_credit) begin
