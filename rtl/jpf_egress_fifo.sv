@@ -128,7 +128,6 @@ module jpf_egress_fifo (
   // Write pointer
   assign write_ready = !write_stopped;
   assign write_accept = write_enable && !write_stopped;
-  assign write_free = write_stopped ? 4'd0 : 4'(DEPTH) - (write_pointer - read_pointer_seen);
   assign write_pointer_next = write_pointer + 4'd1;
 
   always_ff @(posedge clock) begin
@@ -140,6 +139,21 @@ module jpf_egress_fifo (
       write_gray <= write_pointer_next ^ (write_pointer_next >> 1);
     end
   end
+
+  // The free count is the read pointer seen plus a registered eight less the
+  // write pointer, so only the Gray decode and one adder follow the
+  // synchronizer.
+  logic [3:0] write_space;
+
+  always_ff @(posedge clock) begin
+    if (write_clear) begin
+      write_space <= 4'(DEPTH);
+    end else if (write_accept) begin
+      write_space <= 4'(DEPTH) - write_pointer_next;
+    end
+  end
+
+  assign write_free = write_stopped ? 4'd0 : write_space + read_pointer_seen;
 
   // Entries
   assign write_beat = {write_kind, write_data, write_count, write_end, write_match};

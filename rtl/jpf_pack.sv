@@ -191,6 +191,11 @@ module jpf_pack
 
   // Every choice is made as if the egress FIFO had room, and room gates the
   // result last, because the FIFO's free count arrives late in the cycle.
+  // The status and descriptor flags from the record buffer also arrive late,
+  // so they enter the idle choices only at the end.
+  logic       open_ready;
+  logic       idle_ready;
+  logic       quiet;
   logic       go_ready;
   logic       flush_ready;
   logic       status_ready;
@@ -204,27 +209,13 @@ module jpf_pack
   logic [1:0] status_owed;
   logic [1:0] taken;
 
-  always_comb begin
-    go_ready = 1'b0;
-    flush_ready = 1'b0;
-    status_ready = 1'b0;
-    retry_ready = 1'b0;
-    if (host_cleared || !write_ready) begin
-      go_ready = 1'b0;
-    end else if (status_owed != 2'd0) begin
-      retry_ready = 1'b1;
-    end else if (count == 3'd0) begin
-      if (status_first && fill_ahead != 5'd0) begin
-        flush_ready = 1'b1;
-      end else if (status_first) begin
-        status_ready = 1'b1;
-      end else if (!descriptor_waiting && !record_open && fill_ahead != 5'd0) begin
-        flush_ready = 1'b1;
-      end
-    end else if (first_valid && (have_data || read_allowed)) begin
-      go_ready = 1'b1;
-    end
-  end
+  assign open_ready = !host_cleared && write_ready;
+  assign retry_ready = open_ready && status_owed != 2'd0;
+  assign idle_ready = open_ready && status_owed == 2'd0 && count == 3'd0;
+  assign go_ready = open_ready && status_owed == 2'd0 && count != 3'd0 && first_valid && (have_data || read_allowed);
+  assign quiet = !descriptor_waiting && !record_open;
+  assign flush_ready = idle_ready && fill_ahead != 5'd0 && (status_first || quiet);
+  assign status_ready = idle_ready && fill_ahead == 5'd0 && status_first;
 
   assign taken_ready = host_cleared ? 2'(started) : 2'(first_ends) + 2'(second_usable && second_ends);
   assign go = go_ready && room;
@@ -244,12 +235,19 @@ module jpf_pack
   assign issue_read = go && !have_data;
   assign status_issue = status_now;
 
+  // The byte fields need to be zero only in flush and status tokens, which
+  // come from an empty window or a retry. Gating them with that condition
+  // rather than with go keeps them off the scheduler's long path.
+  logic pieces_possible;
+
+  assign pieces_possible = count != 3'd0 && status_owed == 2'd0;
+
   always_comb begin
     token = '0;
     token.valid = go || flush_now || status_now || status_retry;
     token.status = status_now || status_retry;
     token.flush = flush_now;
-    if (go) begin
+    if (pieces_possible) begin
       token.first_offset = offset;
       token.first_length = first_length;
       token.first_ends = first_ends;
@@ -354,9 +352,11 @@ module jpf_pack
   assign active_chunk = cursor[15:5];
 
   // Scheduler registers
-  logic beat_started;
+  logic       beat_started;
+  logic [2:0] beats_kept;
 
   assign beat_started = (go && beat_follows) || flush_now || status_now || status_retry;
+  assign beats_kept = beats_ahead - 3'(write_enable);
 
   always_ff @(posedge clock) begin
     if (reset || host_cleared) begin
@@ -370,7 +370,7 @@ module jpf_pack
       end else if (flush_now || status_now) begin
         fill_ahead <= 5'd0;
       end
-      beats_ahead <= beats_ahead + 3'(beat_started) - 3'(write_enable);
+      beats_ahead <= beat_started ? beats_kept + 3'd1 : beats_kept;
       read_valid <= issue_read;
       if (issue_read) begin
         data_valid <= 1'b1;
@@ -492,7 +492,6 @@ module jpf_pack
     end else begin
       piece_valid <= token_extract.valid;
     end
-    piece_status <= token_extract.status;
     piece_flush <= token_extract.flush;
     piece_bytes <= extract_bytes;
     piece_length <= extract_length;
@@ -501,6 +500,32 @@ module jpf_pack
     piece_first_record_match <= token_extract.first_record_match;
     piece_second_ends <= token_extract.second_ends;
     piece_second_record_match <= token_extract.second_record_match;
+  end
+
+  // Copies of the piece flags for the wide registers below and for the
+  // egress FIFO's beat select, each with about a hundred loads. Each copy is
+  // kept so that synthesis does not merge it back into one flop.
+  logic [2:0] piece_append;
+  logic [3:0] piece_status_select;
+
+  (* keep *) always_ff @(posedge clock) begin
+    piece_status <= token_extract.status;
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : append_copy
+    (* keep *) always_ff @(posedge clock) begin
+      if (reset || host_cleared) begin
+        piece_append[k] <= 1'b0;
+      end else begin
+        piece_append[k] <= token_extract.valid && !token_extract.status;
+      end
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : status_copy
+    (* keep *) always_ff @(posedge clock) begin
+      piece_status_select[k] <= token_extract.status;
+    end
   end
 
   // Append: add the piece after the bytes of the partly filled beat
@@ -558,30 +583,61 @@ module jpf_pack
     if (reset || host_cleared) begin
       partial_fill <= 5'd0;
       partial_ends <= 4'd0;
-      partial_bytes <= '0;
-      partial_end <= '0;
-      for (int i = 0; i < 16; i++) begin
-        partial_match[i] <= 8'd0;
-      end
     end else if (piece_valid && !piece_status) begin
       if (full_beat) begin
         partial_fill <= 5'(total - 6'd32);
         partial_ends <= 4'(piece_first_ends && first_position[5]) + 4'(piece_second_ends && second_position[5]);
-        partial_bytes <= window[511:256];
-        partial_end <= window_end[63:32];
-        partial_match <= rest_match;
       end else if (piece_flush) begin
         partial_fill <= 5'd0;
         partial_ends <= 4'd0;
-        partial_bytes <= '0;
+      end else begin
+        partial_fill <= 5'(total);
+        partial_ends <= partial_ends + 4'(first_in_beat) + 4'(second_in_beat);
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset || host_cleared) begin
+      partial_bytes <= '0;
+    end else begin
+      if (piece_append[0]) begin
+        if (full_beat) begin
+          partial_bytes[127:0] <= window[383:256];
+        end else if (piece_flush) begin
+          partial_bytes[127:0] <= '0;
+        end else begin
+          partial_bytes[127:0] <= window[127:0];
+        end
+      end
+      if (piece_append[1]) begin
+        if (full_beat) begin
+          partial_bytes[255:128] <= window[511:384];
+        end else if (piece_flush) begin
+          partial_bytes[255:128] <= '0;
+        end else begin
+          partial_bytes[255:128] <= window[255:128];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset || host_cleared) begin
+      partial_end <= '0;
+      for (int i = 0; i < 16; i++) begin
+        partial_match[i] <= 8'd0;
+      end
+    end else if (piece_append[2]) begin
+      if (full_beat) begin
+        partial_end <= window_end[63:32];
+        partial_match <= rest_match;
+      end else if (piece_flush) begin
         partial_end <= '0;
         for (int i = 0; i < 16; i++) begin
           partial_match[i] <= 8'd0;
         end
       end else begin
-        partial_fill <= 5'(total);
-        partial_ends <= partial_ends + 4'(first_in_beat) + 4'(second_in_beat);
-        partial_bytes <= window[255:0];
         partial_end <= window_end[31:0];
         partial_match <= beat_match;
       end
@@ -590,14 +646,15 @@ module jpf_pack
 
   // Beats to the egress FIFO
   assign write_enable = bytes_out || (piece_valid && piece_status);
-  assign write_kind = piece_status ? OUT_STATUS : OUT_RECORD;
-  assign write_data = piece_status ? status_data : window[255:0];
-  assign write_count = piece_status || full_beat ? 6'd32 : total;
-  assign write_end = piece_status ? 32'd0 : window_end[31:0];
+  assign write_kind = piece_status_select[3] ? OUT_STATUS : OUT_RECORD;
+  assign write_data[127:0] = piece_status_select[0] ? status_data[127:0] : window[127:0];
+  assign write_data[255:128] = piece_status_select[1] ? status_data[255:128] : window[255:128];
+  assign write_count = piece_status_select[3] || full_beat ? 6'd32 : total;
+  assign write_end = piece_status_select[3] ? 32'd0 : window_end[31:0];
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      write_match[8*i +: 8] = piece_status ? 8'd0 : beat_match[i];
+      write_match[8*i +: 8] = piece_status_select[2] ? 8'd0 : beat_match[i];
     end
   end
 
