@@ -56,10 +56,15 @@ export UTILIZATION_TARGET = 50
 export PDN_TCL           = flow/pdn.tcl
 
 # Placement
-# Global placement is driven by routability alone. Timing-driven, its first
-# virtual repair spent over an hour reducing the parasitics of the 29,000-load
-# scan_en net, against 12 minutes for the whole stage without it, and the
-# resize stage right after repairs the design on the real placement.
+# Global placement is driven by routability alone, and the resize stage right
+# after repairs the design on the real placement. Routability-driven at 8
+# threads, global placement takes 15 minutes, the resize stage 20 and detailed
+# placement 5, to -278 ps (TNS -171.4 ns) on core_clk. Timing-driven, the
+# stock script first removes every buffer but the held scan_en tree (15,609),
+# which gives select nets such as the egress FIFO's read pointer their full
+# fanout again (3,355 pins), and its first repair then spent over 8 minutes in
+# their parasitics without a line of progress at 4 threads. With every buffer
+# held, that repair stops with RSZ-3006.
 export PLACE_DENSITY      = 0.62
 export GPL_TIMING_DRIVEN  = 0
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl

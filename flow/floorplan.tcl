@@ -47,14 +47,20 @@ foreach layer_name {M1 M2 M3 M4} {
 }
 
 # Cut the rows at the keep-out, so that tapcell closes each part with endcaps.
+# A row is cut too when only its rail comes within spacing of the obstruction,
+# because pdngen then drops that rail across the keep-out and the row's cells
+# there lose their supply. The rails lie on the row edges, and we allow twice
+# the M1 spacing.
 set cut_x0 [expr {round($keepout_x0 * $dbu)}]
 set cut_x1 [expr {round($keepout_x1 * $dbu)}]
 set cut_y0 [expr {round($keepout_y0 * $dbu)}]
 set cut_y1 [expr {round($keepout_y1 * $dbu)}]
+set rail_layer [$tech findLayer M1]
+set rail_reach [expr {[$rail_layer getWidth] / 2 + 2 * [$rail_layer getSpacing]}]
 set crossed {}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] > $cut_y0 && [$box yMin] < $cut_y1 && [$box xMax] > $cut_x0 && [$box xMin] < $cut_x1} {
+  if {[$box yMax] + $rail_reach >= $cut_y0 && [$box yMin] - $rail_reach <= $cut_y1 && [$box xMax] > $cut_x0 && [$box xMin] < $cut_x1} {
     lappend crossed $row
   }
 }

@@ -291,3 +291,11 @@ dict for {clock count} $chains_by_clock {
     incr scan_index
   }
 }
+
+# The scan_en tree's buffers were held through global placement, and repair
+# may size them from here on.
+foreach inst [$block getInsts] {
+  if {[string match scan_enable_buffer_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+  }
+}

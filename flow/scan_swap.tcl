@@ -47,3 +47,5 @@ utl::info FLW 201 "swapped $swapped flops for scan flops"
 if {[llength $kept]} {
   utl::error FLW 202 "[llength $kept] flops or latches have no scan twin, first [lindex $kept 0]"
 }
+
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
