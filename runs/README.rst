@@ -107,3 +107,39 @@ give the figure.
      - 16 tracks (3 gcells)
      - not run
      - -
+   * - Second pass, clock trees on the retimed base (``06_second_full_pass.rst``)
+     - ``b6d8fe8``, flow ``5853107``
+     - clock trees and hold repair
+     - -310 (func, propagated)
+     - -360
+     - -103 ps (func, SS) after 5,261 hold buffers (bound)
+     - -
+     - -
+     - -
+   * - Second pass, global routing on the retimed base (``06_second_full_pass.rst``)
+     - ``b6d8fe8``, flow ``5853107``
+     - global routing; stopped twice, after 70 and 120 minutes
+     - -
+     - -
+     - -
+     - 4,709 gcells after 15 passes, then rounds dropping clock rules
+     - not run
+     - -
+   * - Second retiming round (``05_second_retiming.rst``)
+     - ``550794f``, flow ``5853107``
+     - global placement without timing, resize, detailed placement
+     - -241
+     - -50.5
+     - not read
+     - -
+     - -
+     - 41,500 cells and macros, 159,924 cells after synthesis
+   * - Second pass, clock trees on the second round (``06_second_full_pass.rst``)
+     - ``550794f``, flow ``5853107``
+     - clock trees and hold repair
+     - -298 (func, propagated)
+     - -75.0
+     - -110 ps (func, SS) after 5,272 hold buffers (bound)
+     - -
+     - -
+     - -

@@ -7,12 +7,12 @@ and `NUM_PREDICATES` value predicates over it, and forwards the matching
 records to the host fabric with an 8-bit match vector. The block is flat, in
 ASAP7 at 1.06 GHz with 16 SRAM macros, built with OpenROAD-flow-scripts.
 
-![Globally placed base design: macros purple, flip-flops green, other cells blue, keep-out red, pins orange](runs/placed.png)
+![Placed base design at commit 550794f: macros purple, flip-flops green, other cells blue, keep-out red, pins orange](runs/placed.png)
 
 The design is **not signed off**. This revision has the full RTL, retimed
-once, its testbench and reference model, the constraints, and the flow through
-placement on an outline sized for 50% utilization. A first pass towards GDS on
-an earlier netlist reached global routing; detailed routing, the GDS and the
+twice, its testbench and reference model, the constraints, and the flow through
+placement on an outline sized for 50% utilization. Two passes towards GDS
+reached the clock trees and global routing; detailed routing, the GDS and the
 whole sign-off run are still to come.
 
 ## Targets
@@ -26,8 +26,8 @@ SRAMs' typical-only Liberty are estimates.
 | Review throughput cases (short records, array values) | at least 999 | 1000 and 1000 | bench `+test=rate`, `5468539` | met |
 | Backlog rate cases | at least 999 | 1000 and 1000 | bench `+test=rate`, `5468539` | met for the bench's finite runs; see the open items |
 | Bench, coverage, mutants | every run passes; 90% of lines and branches; 26 of 30 and 14 of 20 | 12 of 12 runs; 99.9% of lines, 99.8% of branches; 30 of 30 and 19 of 20 | `signoff run --only lock,design,bench,coverage,mutants`, `5468539` | met |
-| Cells | about 50,000 planned; sign-off's size check allows 150,000 | 160,116 after synthesis, 142,183 as the size check counts them (buffers and ties aside), `NUM_PREDICATES` = 12 | `runs/03_rtl_retiming.rst`, `b6d8fe8` | size check met, three times the plan |
-| Setup at placement, `core_clk` (SS) | WNS no worse than -47 ps | -278 ps (TNS -171.4 ns) after detailed placement, worst at the record buffer's macro inputs | `runs/03_rtl_retiming.rst`, `5853107` | open |
+| Cells | about 50,000 planned; sign-off's size check allows 150,000 | 159,924 after synthesis, `NUM_PREDICATES` = 12 (142,183 as the size check counted the 160,116 cells of `b6d8fe8`) | `runs/05_second_retiming.rst`, `550794f` | size check met at `b6d8fe8`, not rerun; three times the plan |
+| Setup at placement, `core_clk` (SS) | WNS no worse than -47 ps | -241 ps (TNS -50.5 ns) after detailed placement, worst at the record buffer's status compare | `runs/05_second_retiming.rst`, `550794f` | open |
 | Setup at placement, `host_clk` (SS) | WNS no worse than -62 ps | +125 ps | same run | met |
 | Utilization (specification's definition) | 50% | 50.0% on a 327.24 x 218.16 um core (sign-off's `utilisation_pct` 61.7%) | `scripts/check_floorplan.tcl` in `runs/03_rtl_retiming.rst`, `5853107` | met, outline not frozen |
 | Floorplan and scan rules (keep-out, pin sides, macro rows, 12 chains) | as specified | all held | same run | met |
@@ -36,7 +36,8 @@ SRAMs' typical-only Liberty are estimates.
 | SLVT share | at most 35% of cells | 14.0% (22,035 of 157,582 cells) | `scripts/check_threshold.tcl` on the globally placed database, `5853107` | met at placement, not yet on a routed layout |
 | Scan shift through the 12 chains | every bit through | 28,842 flops in 12 chains, every bit out as shifted in | `scripts/check_scan.sh` on the globally placed database, `5853107` | met at placement, not yet on the final netlist |
 | Four-state reset simulation (Icarus) | no control output unknown after reset | `in_credit`, `out_valid` and the beat fields known in every cycle after reset | `scripts/check_reset.sh`, `5853107` | met |
-| Hold at FF, IR drop, DRC, LVS, antennas, crossings | see the specification | not measured on a routed layout | `runs/04_first_full_pass.rst` reached global routing | open |
+| Crossings | every crossing listed with its scheme | sign-off's crossings check passes, 10 of 10 items, on the placed base | `signoff run --only crossings` on the placement of `b6d8fe8`, `fc322c7` | met at placement, not yet on a routed layout |
+| Hold at FF, IR drop, DRC, LVS, antennas | see the specification | not measured on a routed layout | `runs/06_second_full_pass.rst` reached global routing | open |
 
 ## Tools
 
@@ -78,19 +79,22 @@ fault.
 
 Open, with the reasons in `signoff/pending` and the run records:
 
-- Setup at placement misses on `core_clk`. The record buffer's macro inputs
-  are worst: their address, enable and data cross about 150 um from the
-  write-hold logic to the north row in one cycle. The packer, the key hash's
-  pick and the automata are within 150 ps (`runs/03_rtl_retiming.rst`).
+- Setup at placement misses on `core_clk` by 241 ps. The record buffer's
+  status compare, the automaton loop and the key hash's `gap_start` fanout
+  remain (`runs/05_second_retiming.rst`). The packer and value changes of
+  `0529837` have not been placed yet.
 - The RTL is not frozen, so the outline, set from the retimed netlist at
   50%, may move once more at freeze.
-- The first pass towards GDS (`runs/04_first_full_pass.rst`, RTL `c4e10b3`)
-  stopped after global routing with 16 tracks of overflow over the record
-  buffer. It showed hold misses on the record buffer's inputs after hold
-  repair reached its buffer bound, 383 ps of spread in the `core_clk` tree,
-  crossings without `[[crossing]]` entries, and a VDD rail cut in the row below
-  the keep-out. Detailed routing, the GDS, the whole sign-off run, IR drop,
-  DRC and LVS have not run.
+- Neither pass towards GDS (`runs/04_first_full_pass.rst`,
+  `runs/06_second_full_pass.rst`) has finished routing. Global routing
+  congests over the record buffer's north row and the descriptor queue
+  between its groups, where only M6 runs horizontally over the macros. Hold
+  repair reaches its buffer bound with the record buffer's inputs still
+  missing, and the `core_clk` tree spreads by about 310 ps. Detailed routing,
+  the GDS, the whole sign-off run, IR drop, DRC and LVS have not run.
+- The VDD rail cut below the keep-out that the first pass found is mended in
+  the floorplan script (`d4afc9b`), and the current outline has no row within
+  reach of it; sign-off's grid check has not run on a layout since.
 - The block is about three times the planned cell count. The wide chunk
   datapaths and the 256-entry descriptor queue dominate, not the predicates,
   so `NUM_PREDICATES` is 12, the lowest count allowed.
@@ -98,9 +102,10 @@ Open, with the reasons in `signoff/pending` and the run records:
   as a finite run. Repeated without end it settles between about 940 and 970
   chunks per kcycle, because the packer ends at most two records a cycle
   (the specification, Sixteen record ends a beat).
-- Timing-driven global placement is off: on this netlist its first virtual
-  repair ran for over an hour on the 29,000-load `scan_en` net. The resize
-  stage repairs the design instead.
+- Timing-driven global placement is off. `scan_en` now has a buffer tree,
+  but the stock script removes every other buffer first, and its repair then
+  stalls on the restored wide nets. The resize stage repairs the design
+  instead.
 - The bench's runs take about 40 s together on an idle machine and more under
   load, at the limit that the specification allows.
 - One of the 20 control-logic mutants survives. It lets the key hash's
