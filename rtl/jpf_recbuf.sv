@@ -208,7 +208,6 @@ module jpf_recbuf
   // two entries at the head, the tail or the verdict pointer fall one in each.
   logic [INDEX_BITS:0] tail_second;
   logic [INDEX_BITS:0] verdict_second;
-  position_t           head_second;
   position_t           fetch_second;
   logic [31:0] bank_spans [2][BANK_ENTRIES];
   logic [7:0]  bank_matches [2][BANK_ENTRIES];
@@ -217,7 +216,6 @@ module jpf_recbuf
 
   assign tail_second = tail[INDEX_BITS:0] + 1'b1;
   assign verdict_second = verdict_pointer[INDEX_BITS:0] + 1'b1;
-  assign head_second = head + position_t'(1);
   assign fetch_second = fetch + position_t'(1);
 
   // New descriptors are registered per bank beside the queue and written a
@@ -469,8 +467,51 @@ module jpf_recbuf
     end
   end
 
-  assign status_first = status_count != 2'd0 && status_position[0] == head;
-  assign status_second = status_count != 2'd0 && status_position[0] == head_second;
+  // Status flags, registered. The next first status position is compared
+  // with head to head + 3 both with and without a status issue, and consume
+  // and status_issue from jpf_pack choose among the results only at the end,
+  // because both arrive late. Next cycle's head is head + consume, so the
+  // flags match a compare with the new head exactly.
+  logic       push_first_held;
+  logic       push_first_issued;
+  logic       pending_held;
+  logic       pending_issued;
+  logic [3:0] at_held;
+  logic [3:0] at_issued;
+  logic       first_held;
+  logic       second_held;
+  logic       first_issued;
+  logic       second_issued;
+
+  assign push_first_held = status_push == 2'd2 || (status_push == 2'd1 && status_count == 2'd0);
+  assign push_first_issued = status_push == 2'd2 || (status_push == 2'd1 && status_count == 2'd1);
+  assign pending_held = status_count + status_push != 2'd0;
+  assign pending_issued = status_count + status_push != 2'd1;
+
+  for (genvar k = 0; k < 4; k++) begin : status_compare
+    position_t head_ahead;
+    logic      push_here;
+
+    assign head_ahead = head + position_t'(k);
+    assign push_here = status_push_position[0] == head_ahead;
+    assign at_held[k] = push_first_held ? push_here : status_position[0] == head_ahead;
+    assign at_issued[k] = push_first_issued ? push_here : status_position[1] == head_ahead;
+  end
+
+  assign first_held = pending_held && at_held[consume];
+  assign second_held = pending_held && at_held[consume + 2'd1];
+  assign first_issued = pending_issued && at_issued[consume];
+  assign second_issued = pending_issued && at_issued[consume + 2'd1];
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      status_first <= 1'b0;
+      status_second <= 1'b0;
+    end else begin
+      status_first <= status_issue ? first_issued : first_held;
+      status_second <= status_issue ? second_issued : second_held;
+    end
+  end
 
   // Free chunks. The oldest chunk still needed is registered. It only moves
   // forward, so a value a cycle old frees fewer chunks, never more. It holds
