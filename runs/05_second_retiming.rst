@@ -113,10 +113,11 @@ What is still open
 
 WNS is -241 ps against the -47 ps target. Four paths remain:
 
-- The record buffer's status compare. ``status_position`` is compared with
-  the head in the same cycle as the fetch select. Registering the compare for
-  head, head+1 and head+2 a cycle ahead, as the packer's side already
-  expects, would take it off.
+- The record buffer's status compare. ``status_position`` was compared with
+  the head in the same cycle as the fetch select. Commit ``80c1d2c``
+  registers both status flags a cycle ahead (harness: -539 to -377 ps into
+  ``fetch_select``); the path then starts at the packer's window count, and
+  the change has not been placed on the full chip.
 - The automaton loop at A2 reads 890 ps on the die against its 754 ps budget
   (582 ps in the harness), behind a weak scan flop output with a 212 ps slew.
 - ``u_events.gap_start`` feeds both the key hash's rotate and the value

@@ -110,3 +110,44 @@ router starts, gives it three passes, and lets it end with overflow, so that
 detailed routing (five iterations) shows what is left. These settings are
 this run's own, on the command line and in a hook outside the repository, so
 that ``make route`` still fails on overflow.
+
+With the rules off, the three passes took 6 minutes in the router (25 minutes
+for the stage with pin access) and ended with 1,289 tracks of overflow in
+808 gcells, against 10,080 gcells after five passes on ``b6d8fe8``::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1283703        735827           57.32%             3 /  0 / 183
+   M4             1398294        737409           52.74%             4 /  0 / 641
+   M6             1198502        606413           50.60%             4 /  0 / 427
+   Total          8488679       3518298           41.45%            14 /  6 / 1289
+   [INFO GRT-0018] Total wirelength: 2401408 um
+
+The write stage beside each macro took the 1,000-load write select and its
+wide muxes out of the north row. What is left lies along the keep-out's column
+and the west edge of the east group (x = 100 to 140 um and 160 to 220 um,
+y = 100 to 200 um), again almost all horizontal.
+
+The stage then stopped. After an overflowing route, the flow's incremental
+route (called for power recovery even when none is set) discarded the
+routes, and the next parasitics estimate failed::
+
+   [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+We ran the stage again with the incremental routes skipped and without the
+repair hook, which only mends slew and capacitance. The same route came out
+(1,289 tracks), and the parasitics estimate failed again, this time after the
+flow's antenna repair, which found nothing to repair but left no routes
+behind. ASAP7 has no antenna rules, so the third attempt skips antenna repair
+too, and gives detailed routing three iterations.
+
+Not run or not finished
+-----------------------
+
+At the time of this record no global route of either database had been
+written, so detailed routing, fill, the final report with extracted
+parasitics, the GDS and the whole sign-off run have not run, and nothing here
+judges DRC, LVS, antennas, IR drop, power or extracted slack. Setup and hold
+above rest on placement parasitics and on the SRAMs' typical-only Liberty.
+Hold was read at the slow corner only in our own session; the flow's hold
+figures cover both corners under the flow's constraints. The scan shift
+check and the other own checks were not run on these databases.

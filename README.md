@@ -82,7 +82,8 @@ Open, with the reasons in `signoff/pending` and the run records:
 - Setup at placement misses on `core_clk` by 241 ps. The record buffer's
   status compare, the automaton loop and the key hash's `gap_start` fanout
   remain (`runs/05_second_retiming.rst`). The packer and value changes of
-  `0529837` have not been placed yet.
+  `0529837` and the registered status flags of `80c1d2c` have not been
+  placed on the full chip yet.
 - The RTL is not frozen, so the outline, set from the retimed netlist at
   50%, may move once more at freeze.
 - Neither pass towards GDS (`runs/04_first_full_pass.rst`,
