@@ -116,10 +116,10 @@ Open, with the reasons in `signoff/pending` and the run records:
   mode, for the stream ports in the shift mode, or for the drivers of the
   clock, reset and test inputs. `signoff/jpf.toml` adds those entries with the
   specification's budgets, so that the `sdc` check holds every port.
-- `make ci` took 40 minutes from a clean clone of commit `5853107`, with its
-  two branches side by side, which is still over the 20 minutes that CI aims
-  at. The mutants (8 minutes) and the flow through global placement (about
-  35 minutes) take most of it.
+- `make ci` took 45 minutes from a clean clone of commit `d4afc9b`, with its
+  two branches side by side and a layout run beside it on the machine, which
+  is still over the 20 minutes that CI aims at. The mutants (9 minutes) and
+  the flow through global placement (about 40 minutes) take most of it.
 
 ## Layout of the repository
 
