@@ -143,8 +143,9 @@ too, and gives detailed routing three iterations.
 Not run or not finished
 -----------------------
 
-At the time of this record no global route of either database had been
-written, so detailed routing, fill, the final report with extracted
+The third attempt wrote ``5_1_grt.odb`` after 21 minutes, with the same
+1,289 tracks of overflow. Detailed routing started from it; at the time of
+this record it had not finished, so fill, the final report with extracted
 parasitics, the GDS and the whole sign-off run have not run, and nothing here
 judges DRC, LVS, antennas, IR drop, power or extracted slack. Setup and hold
 above rest on placement parasitics and on the SRAMs' typical-only Liberty.
