@@ -133,3 +133,13 @@ The layout after detailed placement is ``placed.png`` beside this record
 (macros purple, flip-flops green, other cells blue, keep-out red, pins
 orange). The descriptor queue's flops fill the area between the two groups
 of the record buffer in the north.
+
+Own checks on this placement (``make check-threshold`` and ``make
+check-scan`` with ``CHECKS_DB`` set to its ``3_5_place_dp.odb``)::
+
+   PASS  slvt_share         15.8% SLVT (25380 of 160287 cells), limit 35%
+   scan_bench: all 12 chains shifted over 5418 edges
+   check_scan: PASS on .../3_5_place_dp.odb
+
+The chains hold 29,901 flops, 2,676 or 2,677 in each core chain and 460 in
+the host chain.

@@ -33,8 +33,8 @@ SRAMs' typical-only Liberty are estimates.
 | Floorplan and scan rules (keep-out, pin sides, macro rows, 12 chains) | as specified | all held | same run | met |
 | Early sign-off (constraints, exceptions, taps) | PARTIAL with nothing failing | PARTIAL, 5 checks passed | same run | met |
 | Verdict latency | 16 cycles, 12 + ceil(n/4) above four events | 13 cycles for a last chunk of four events, 17 for the review's 20-event chunk (limit 17) | `scripts/check_latency.sh`, `5853107` | met |
-| SLVT share | at most 35% of cells | 14.0% (22,035 of 157,582 cells) | `scripts/check_threshold.tcl` on the globally placed database, `5853107` | met at placement, not yet on a routed layout |
-| Scan shift through the 12 chains | every bit through | 28,842 flops in 12 chains, every bit out as shifted in | `scripts/check_scan.sh` on the globally placed database, `5853107` | met at placement, not yet on the final netlist |
+| SLVT share | at most 35% of cells | 15.8% (25,380 of 160,287 cells) | `scripts/check_threshold.tcl` on the detailed placement of `550794f` (`runs/05_second_retiming.rst`) | met at placement, not yet on a routed layout |
+| Scan shift through the 12 chains | every bit through | 29,901 flops in 12 chains, every bit out as shifted in | `scripts/check_scan.sh` on the detailed placement of `550794f` | met at placement, not yet on the final netlist |
 | Four-state reset simulation (Icarus) | no control output unknown after reset | `in_credit`, `out_valid` and the beat fields known in every cycle after reset | `scripts/check_reset.sh`, `5853107` | met |
 | Crossings | every crossing listed with its scheme | sign-off's crossings check passes, 10 of 10 items, on the placed base | `signoff run --only crossings` on the placement of `b6d8fe8`, `fc322c7` | met at placement, not yet on a routed layout |
 | Hold at FF, IR drop, DRC, LVS, antennas | see the specification | not measured on a routed layout | `runs/06_second_full_pass.rst` reached global routing | open |
