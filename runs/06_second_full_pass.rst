@@ -144,8 +144,30 @@ Not run or not finished
 -----------------------
 
 The third attempt wrote ``5_1_grt.odb`` after 21 minutes, with the same
-1,289 tracks of overflow. Detailed routing started from it; at the time of
-this record it had not finished, so fill, the final report with extracted
+1,289 tracks of overflow.
+
+Detailed routing
+----------------
+
+Detailed routing (eight threads, three iterations allowed) ran out of memory
+in its first iteration. It had grown to 49 GB of the machine's 47 GB when the
+kernel stopped it, after 67 minutes, at 70% of the first pass::
+
+   Completing 50% with 44778 violations.
+   Completing 60% with 46464 violations.
+   Completing 70% with 46464 violations.
+       elapsed time = 00:51:09, memory = 44926.02 (MB).
+   Out of memory: Killed process 18761 (openroad.bin) ... anon-rss:48987448kB
+
+The violations come with the global route's overflow, and a router that
+repairs them needs more memory than this machine has at eight threads on
+this netlist. Fewer threads, less overflow and a smaller netlist each lower
+that; none was tried here.
+
+Not run or not finished
+-----------------------
+
+No detailed route was written, so fill, the final report with extracted
 parasitics, the GDS and the whole sign-off run have not run, and nothing here
 judges DRC, LVS, antennas, IR drop, power or extracted slack. Setup and hold
 above rest on placement parasitics and on the SRAMs' typical-only Liberty.

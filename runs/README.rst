@@ -143,3 +143,12 @@ give the figure.
      - -
      - -
      - -
+   * - Second pass, routing of the second round (``06_second_full_pass.rst``)
+     - ``550794f``, flow ``5853107``
+     - global routing with overflow; detailed routing out of memory at 70% of its first pass
+     - -
+     - -
+     - -
+     - 1,289 tracks in 808 gcells after three passes
+     - 46,464 at 70% of the first pass
+     - -

@@ -91,8 +91,10 @@ Open, with the reasons in `signoff/pending` and the run records:
   congests over the record buffer's north row and the descriptor queue
   between its groups, where only M6 runs horizontally over the macros. Hold
   repair reaches its buffer bound with the record buffer's inputs still
-  missing, and the `core_clk` tree spreads by about 310 ps. Detailed routing,
-  the GDS, the whole sign-off run, IR drop, DRC and LVS have not run.
+  missing, and the `core_clk` tree spreads by about 310 ps. Detailed routing
+  of the second round ran out of memory (49 GB) in its first pass with about
+  46,000 violations, so the GDS, the whole sign-off run, IR drop, DRC and LVS
+  have not run.
 - The VDD rail cut below the keep-out that the first pass found is mended in
   the floorplan script (`d4afc9b`), and the current outline has no row within
   reach of it; sign-off's grid check has not run on a layout since.
