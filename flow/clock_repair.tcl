@@ -53,10 +53,15 @@ detailed_placement
 # every frequency. The bound of 10% of the instances is a guard against a
 # runaway repair. Before the chains were reordered by leaf it was reached at
 # 17,420 buffers with 3,340 endpoints left.
+# The platform bars the HB delay cells along with every weak cell. They give
+# several times a buffer's hold delay for their area, so hold repair alone may
+# use them, which keeps its buffers out of the crowded queue arrays.
 estimate_parasitics -placement
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 if {[catch {repair_timing_helper -hold -allow_setup_violations -max_buffer_percent 10} message]} {
   utl::warn FLW 404 "hold repair stopped: $message"
 }
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -66,6 +66,9 @@ export PDN_TCL           = flow/pdn.tcl
 # their parasitics without a line of progress at 4 threads. With every buffer
 # held, that repair stops with RSZ-3006.
 export PLACE_DENSITY      = 0.62
+# The descriptor queue's flops are placed as two arrays before global
+# placement, one slot a row.
+export PRE_GLOBAL_PLACE_TCL = flow/queue_array.tcl
 export GPL_TIMING_DRIVEN  = 0
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export SCAN_CHAINS        = 12

@@ -1,14 +1,17 @@
 # Repair on global-route parasitics
 # Slew and capacitance first, then setup on the worst tenth of the failing
 # endpoints with at most ten passes each, then hold, which the clock-tree
-# stage already repaired and which should find little here. The changed nets
+# stage already repaired and which should find little here. Hold repair may
+# use the HB delay cells, as after the trees. The changed nets
 # are routed again incrementally, so that the guides stored for detailed
 # routing stay whole.
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design_helper
 repair_timing_helper -setup -repair_tns 10 -max_passes 10
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing_helper -hold -allow_setup_violations
+set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt

@@ -1,0 +1,142 @@
+# Descriptor-queue arrays
+# Each bank of the record buffer's descriptor queue is 128 slots of 40 flops
+# (a 32-bit span and an 8-bit match), each slot under its own two clock gates.
+# Left to the placer, the flops gather by bit, so that every slot's gated
+# clock and read select cross the whole bank, and the fourth pass overflowed
+# there in global routing. We place each bank as an array instead: one slot a
+# row, one bit a column, with a free row under each slot row for the read
+# AND-OR gates. The flops stay fixed through the rest of the flow.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set slots 128
+set span_bits 32
+set match_bits 8
+
+proc macro_box {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 301 "macro $name not found"
+  }
+  return [$inst getBBox]
+}
+
+proc queue_flop {bank slot field bit} {
+  set name "u_recbuf.queue_bank\\\[$bank\\\].slot\\\[$slot\\\].$field\\\[$bit\\\]\$_DFF_P_"
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 302 "queue flop $name not found"
+  }
+  return $inst
+}
+
+# Rows by their lower edge, west to east
+set rows_at [dict create]
+foreach row [$block getRows] {
+  dict lappend rows_at [[$row getBBox] yMin] $row
+}
+
+proc row_under {rows_at y x0 x1} {
+  if {![dict exists $rows_at $y]} {
+    return NULL
+  }
+  foreach row [dict get $rows_at $y] {
+    set box [$row getBBox]
+    if {[$box xMin] <= $x0 && [$box xMax] >= $x1} {
+      return $row
+    }
+  }
+  return NULL
+}
+
+# Anchors from the record-buffer macros
+# Bank 0 sits between the west and east macro groups, centered on their
+# height. Bank 1 sits under the east group, 4 um below its halo.
+set west_group [macro_box {u_recbuf.bank\[3\].u_sram.u_macro}]
+set east_group_first [macro_box {u_recbuf.bank\[4\].u_sram.u_macro}]
+set east_group_last [macro_box {u_recbuf.bank\[7\].u_sram.u_macro}]
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+set channel [expr {round(4 * $dbu)}]
+
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set flop_width [[[ord::get_db] findMaster SDFHx1_ASAP7_75t_L] getWidth]
+set array_width [expr {($span_bits + $match_bits) * $flop_width}]
+set array_height [expr {2 * $slots * $row_height}]
+
+set core [$block getCoreArea]
+set row_y0 [$core yMin]
+
+proc snap {value origin pitch} {
+  return [expr {$origin + (($value - $origin) / $pitch) * $pitch}]
+}
+
+set center_x0 [expr {([$west_group xMax] + [$east_group_first xMin]) / 2}]
+set center_y0 [expr {([$west_group yMin] + [$west_group yMax]) / 2}]
+set top(0) [snap [expr {$center_y0 + $array_height / 2}] $row_y0 $row_height]
+set left(0) [snap [expr {$center_x0 - $array_width / 2}] [$core xMin] $site_width]
+
+set center_x1 [expr {([$east_group_first xMin] + [$east_group_last xMax]) / 2}]
+set top(1) [snap [expr {[$east_group_first yMin] - $halo - $channel}] $row_y0 $row_height]
+set left(1) [snap [expr {$center_x1 - $array_width / 2}] [$core xMin] $site_width]
+
+set fixed_boxes {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+    set box [$inst getBBox]
+    lappend fixed_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+foreach bank {0 1} {
+  # Columns clear of the taps and endcaps in every slot row
+  set blocked {}
+  set x0 $left($bank)
+  set x1 [expr {$x0 + $array_width + 40 * $site_width}]
+  set y0 [expr {$top($bank) - $array_height}]
+  foreach box $fixed_boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$by1 <= $y0 || $by0 >= $top($bank) || $bx1 <= $x0 || $bx0 >= $x1} continue
+    lappend blocked [list $bx0 $bx1]
+  }
+  set columns {}
+  set x $x0
+  while {[llength $columns] < $span_bits + $match_bits} {
+    set clear 1
+    foreach interval $blocked {
+      lassign $interval bx0 bx1
+      if {$x < $bx1 && $x + $flop_width > $bx0} {
+        set x [snap [expr {$bx1 + $site_width - 1}] [$core xMin] $site_width]
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      lappend columns $x
+      set x [expr {$x + $flop_width}]
+    }
+  }
+
+  # One slot a row, span bits then match bits
+  set placed 0
+  for {set slot 0} {$slot < $slots} {incr slot} {
+    set y [expr {$top($bank) - (2 * $slot + 1) * $row_height}]
+    set row [row_under $rows_at $y [lindex $columns 0] [expr {[lindex $columns end] + $flop_width}]]
+    if {$row eq "NULL"} {
+      utl::error FLW 303 "no row under slot $slot of queue bank $bank at y [expr {$y / double($dbu)}] um"
+    }
+    set orient [$row getOrient]
+    set column 0
+    foreach {field width} [list span $span_bits match $match_bits] {
+      for {set bit [expr {$width - 1}]} {$bit >= 0} {incr bit -1} {
+        set inst [queue_flop $bank $slot $field $bit]
+        $inst setOrient $orient
+        $inst setLocation [lindex $columns $column] $y
+        $inst setPlacementStatus FIRM
+        incr column
+        incr placed
+      }
+    }
+  }
+  utl::info FLW 304 "queue bank $bank: $placed flops in [expr {$array_width / double($dbu)}] x [expr {$array_height / double($dbu)}] um from ([expr {[lindex $columns 0] / double($dbu)}], [expr {($top($bank) - $array_height) / double($dbu)}]) um"
+}
