@@ -23,6 +23,13 @@ foreach net [[ord::get_db_block] getNets] {
 }
 utl::info FLW 405 "[expr {[llength $::trunk_rules] / 2}] trunk nets keep their non-default rule"
 
+# Long clock wires
+# Sign-off's clock slew bar is 60 ps at TT. The fourth pass left leaf nets of
+# the configuration and predicate constants' gated trees and of the SRAM
+# clocks up to 70 um long, and 69 register clock pins over 80 ps at SS. On its
+# tree this step put 409 buffers into 268 nets at 35 um, and we take 40.
+repair_clock_nets -max_wire_length 40
+
 # Tree as built
 set ::clock_report_file $::env(REPORTS_DIR)/clock_arrivals_tree.txt
 source flow/clock_report.tcl
