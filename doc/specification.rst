@@ -838,6 +838,21 @@ The floorplan script finds it from the core's size. It is a hard placement
 blockage and a routing blockage on M1 to M4, so the M1 and M2 rails stop at
 its edge. M5 to M9 may cross it.
 
+Descriptor queue arrays
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The record buffer's descriptor queue is held in flops, two banks of 128 slots
+of 40 bits (a 32-bit span and an 8-bit match), and every slot has two clock
+gates of its own. The placer left alone gathers these flops by bit, so that
+each slot's gated clock and read select cross its whole bank, and the fourth
+pass overflowed there in global routing. The flow therefore places each bank
+as an array before global placement: one slot a row with its span bits and
+then its match bits, one bit a column, and a free row under each slot row for
+the read AND-OR gates. An array is 54 x 69.1 um. Bank 0 stands between the
+two record-buffer groups, centred on their height, and bank 1 under the east
+group, 4 um below its halo. The flops stay fixed through the rest of the
+flow, and the placer fills the free rows to the placement density.
+
 Pins
 ^^^^
 

@@ -5,13 +5,15 @@
 # clock and read select cross the whole bank, and the fourth pass overflowed
 # there in global routing. We place each bank as an array instead: one slot a
 # row, one bit a column, with a free row under each slot row for the read
-# AND-OR gates. The flops stay fixed through the rest of the flow.
+# AND-OR gates. Each slot's clock gates stand in its row, the span gate among
+# the span bits and the match gate beside the match bits. With the gates left
+# to the placer, the fifth pass's first try put them past the arrays' east
+# edges, and their enables and clock trees overflowed there. The cells stay
+# fixed through the rest of the flow.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set slots 128
-set span_bits 32
-set match_bits 8
 
 proc macro_box {name} {
   set inst [[ord::get_db_block] findInst $name]
@@ -21,13 +23,29 @@ proc macro_box {name} {
   return [$inst getBBox]
 }
 
-proc queue_flop {bank slot field bit} {
-  set name "u_recbuf.queue_bank\\\[$bank\\\].slot\\\[$slot\\\].$field\\\[$bit\\\]\$_DFF_P_"
+proc queue_cell {name} {
   set inst [[ord::get_db_block] findInst $name]
   if {$inst eq "NULL"} {
-    utl::error FLW 302 "queue flop $name not found"
+    utl::error FLW 302 "queue cell $name not found"
   }
   return $inst
+}
+
+# A slot's cells in row order
+proc slot_cells {bank slot} {
+  set prefix "u_recbuf.queue_bank\\\[$bank\\\].slot\\\[$slot\\\]"
+  set cells {}
+  for {set bit 31} {$bit >= 0} {incr bit -1} {
+    lappend cells [queue_cell "$prefix.span\\\[$bit\\\]\$_DFF_P_"]
+    if {$bit == 16} {
+      lappend cells [queue_cell "$prefix.u_span_gate.u_cell"]
+    }
+  }
+  lappend cells [queue_cell "$prefix.u_match_gate.u_cell"]
+  for {set bit 7} {$bit >= 0} {incr bit -1} {
+    lappend cells [queue_cell "$prefix.match\\\[$bit\\\]\$_DFF_P_"]
+  }
+  return $cells
 }
 
 # Rows by their lower edge, west to east
@@ -60,8 +78,8 @@ set channel [expr {round(4 * $dbu)}]
 
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set flop_width [[[ord::get_db] findMaster SDFHx1_ASAP7_75t_L] getWidth]
-set array_width [expr {($span_bits + $match_bits) * $flop_width}]
+set widths [lmap inst [slot_cells 0 0] {[$inst getMaster] getWidth}]
+set array_width [tcl::mathop::+ {*}$widths]
 set array_height [expr {2 * $slots * $row_height}]
 
 set core [$block getCoreArea]
@@ -101,11 +119,12 @@ foreach bank {0 1} {
   }
   set columns {}
   set x $x0
-  while {[llength $columns] < $span_bits + $match_bits} {
+  while {[llength $columns] < [llength $widths]} {
+    set width [lindex $widths [llength $columns]]
     set clear 1
     foreach interval $blocked {
       lassign $interval bx0 bx1
-      if {$x < $bx1 && $x + $flop_width > $bx0} {
+      if {$x < $bx1 && $x + $width > $bx0} {
         set x [snap [expr {$bx1 + $site_width - 1}] [$core xMin] $site_width]
         set clear 0
         break
@@ -113,30 +132,25 @@ foreach bank {0 1} {
     }
     if {$clear} {
       lappend columns $x
-      set x [expr {$x + $flop_width}]
+      set x [expr {$x + $width}]
     }
   }
 
-  # One slot a row, span bits then match bits
+  # One slot a row
   set placed 0
   for {set slot 0} {$slot < $slots} {incr slot} {
     set y [expr {$top($bank) - (2 * $slot + 1) * $row_height}]
-    set row [row_under $rows_at $y [lindex $columns 0] [expr {[lindex $columns end] + $flop_width}]]
+    set row [row_under $rows_at $y [lindex $columns 0] [expr {[lindex $columns end] + [lindex $widths end]}]]
     if {$row eq "NULL"} {
       utl::error FLW 303 "no row under slot $slot of queue bank $bank at y [expr {$y / double($dbu)}] um"
     }
     set orient [$row getOrient]
-    set column 0
-    foreach {field width} [list span $span_bits match $match_bits] {
-      for {set bit [expr {$width - 1}]} {$bit >= 0} {incr bit -1} {
-        set inst [queue_flop $bank $slot $field $bit]
-        $inst setOrient $orient
-        $inst setLocation [lindex $columns $column] $y
-        $inst setPlacementStatus FIRM
-        incr column
-        incr placed
-      }
+    foreach inst [slot_cells $bank $slot] x $columns {
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      incr placed
     }
   }
-  utl::info FLW 304 "queue bank $bank: $placed flops in [expr {$array_width / double($dbu)}] x [expr {$array_height / double($dbu)}] um from ([expr {[lindex $columns 0] / double($dbu)}], [expr {($top($bank) - $array_height) / double($dbu)}]) um"
+  utl::info FLW 304 "queue bank $bank: $placed cells in [expr {$array_width / double($dbu)}] x [expr {$array_height / double($dbu)}] um from ([expr {[lindex $columns 0] / double($dbu)}], [expr {($top($bank) - $array_height) / double($dbu)}]) um"
 }
