@@ -846,11 +846,13 @@ of 40 bits (a 32-bit span and an 8-bit match), and every slot has two clock
 gates of its own. The placer left alone gathers these flops by bit, so that
 each slot's gated clock and read select cross its whole bank, and the fourth
 pass overflowed there in global routing. The flow therefore places each bank
-as an array before global placement: one slot a row with its span bits and
-then its match bits, one bit a column, and a free row under each slot row for
-the read AND-OR gates. An array is 54 x 69.1 um. Bank 0 stands between the
+as an array before global placement: one slot a row, one bit a column, and a
+free row under each slot row for the read AND-OR gates. A slot row holds 16
+span bits, the span clock gate, the other 16 span bits, the match clock gate
+and the 8 match bits, so that each gate sits with its own flops. An array is
+55.9 x 69.1 um. Bank 0 stands between the
 two record-buffer groups, centred on their height, and bank 1 under the east
-group, 4 um below its halo. The flops stay fixed through the rest of the
+group, 4 um below its halo. The cells stay fixed through the rest of the
 flow, and the placer fills the free rows to the placement density.
 
 Pins

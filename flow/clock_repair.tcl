@@ -23,12 +23,90 @@ foreach net [[ord::get_db_block] getNets] {
 }
 utl::info FLW 405 "[expr {[llength $::trunk_rules] / 2}] trunk nets keep their non-default rule"
 
-# Long clock wires
-# Sign-off's clock slew bar is 60 ps at TT. The fourth pass left leaf nets of
-# the configuration and predicate constants' gated trees and of the SRAM
-# clocks up to 70 um long, and 69 register clock pins over 80 ps at SS. On its
-# tree this step put 409 buffers into 268 nets at 35 um, and we take 40.
-repair_clock_nets -max_wire_length 40
+# Slow leaves
+# Sign-off's clock slew bar is 60 ps at TT. Leaf nets whose sinks spread over
+# 50 um or more (the predicates' constant registers, the SRAM clocks) read up
+# to 143 ps at SS on the built tree. Each leaf net with a sink over 60 ps at SS
+# is split in two halves by distance from its driver, each half behind a new
+# buffer at its centre, so that the sinks of one leaf stay level. This runs
+# for up to three rounds. Buffering every clock wire over 40 um instead
+# (repair_clock_nets) also lengthened the trunks, and the registers' arrivals
+# then spread over 107 ps rather than 44 ps.
+set ::leaf_block [ord::get_db_block]
+set ::leaf_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set ::leaf_index 0
+
+proc leaf_driver {net loads x y} {
+  set buffer [odb::dbInst_create $::leaf_block $::leaf_buffer "clock_leaf_buffer_$::leaf_index"]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setSourceType TIMING
+  set output [odb::dbNet_create $::leaf_block "clock_leaf_net_$::leaf_index"]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  incr ::leaf_index
+}
+
+proc leaf_centre {entries} {
+  set sum_x 0
+  set sum_y 0
+  foreach entry $entries {
+    set sum_x [expr {$sum_x + [lindex $entry 1]}]
+    set sum_y [expr {$sum_y + [lindex $entry 2]}]
+  }
+  return [list [expr {round($sum_x / [llength $entries])}] [expr {round($sum_y / [llength $entries])}]]
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  set slow_leaves [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > 60.0} {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      dict set slow_leaves [$net getName] $net
+    }
+  }
+  utl::info FLW 408 "round $round: [dict size $slow_leaves] clock leaves with a sink over 60 ps"
+  if {[dict size $slow_leaves] == 0} break
+
+  dict for {name net} $slow_leaves {
+    set driver NULL
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set by_distance {}
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      lappend by_distance [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $iterm]
+    }
+    set by_distance [lsort -real -index 0 $by_distance]
+
+    # A single sink gets its buffer halfway along the wire.
+    if {[llength $by_distance] == 1} {
+      lassign [leaf_centre $by_distance] x y
+      leaf_driver $net $loads [expr {round(($x + $driver_x) / 2.0)}] [expr {round(($y + $driver_y) / 2.0)}]
+      continue
+    }
+    set half [expr {[llength $by_distance] / 2}]
+    foreach part [list [lrange $by_distance 0 [expr {$half - 1}]] [lrange $by_distance $half end]] {
+      leaf_driver $net [lmap entry $part {lindex $entry 3}] {*}[leaf_centre $part]
+    }
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+utl::info FLW 409 "$::leaf_index clock leaf buffers added"
 
 # Tree as built
 set ::clock_report_file $::env(REPORTS_DIR)/clock_arrivals_tree.txt
