@@ -110,11 +110,10 @@ foreach bank {0 1} {
   # Columns clear of the taps and endcaps in every slot row
   set blocked {}
   set x0 $left($bank)
-  set x1 [expr {$x0 + $array_width + 40 * $site_width}]
   set y0 [expr {$top($bank) - $array_height}]
   foreach box $fixed_boxes {
     lassign $box bx0 by0 bx1 by1
-    if {$by1 <= $y0 || $by0 >= $top($bank) || $bx1 <= $x0 || $bx0 >= $x1} continue
+    if {$by1 <= $y0 || $by0 >= $top($bank) || $bx1 <= $x0} continue
     lappend blocked [list $bx0 $bx1]
   }
   set columns {}
