@@ -510,10 +510,21 @@ so three reads fit only if reads are scheduled by column rather than by
 aligned pair. The 330 - 320.4 = 9.6 cycles a round that the bench loses
 beyond the bound above would remain, so three reads a cycle alone would give
 about 312 / (312 + 33.3 - 29.0 - 10.6 + 9.6 - 2.0) = 996, and the FIFO's
-free count must also reach the packer sooner. The other way is to buffer
-the beats of the long record further ahead of the host, about 50 - 29.0 = 21
-cycles of host data, 16 beats, twice the egress FIFO. Neither is built, and
-the case stands as a known miss of the two-records-a-cycle packer.
+free count must also reach the packer sooner.
+
+The other way is to buffer the beats of the long record further ahead of the
+host, about 50 - 29.0 = 21 cycles of host data, 16 beats, twice the egress
+FIFO. That bound is low, because the packer sees the FIFO's room late. At 945
+chunks per 1,000 cycles the host waits about 15.1 host cycles a round against
+the 1.5 allowed, and in trials outside the repository each added entry saved
+about one of them: 16 entries read 975 over 64 rounds of the case, and 32
+entries (the next power of two above the 22 needed, for the Gray pointers)
+read 1,000. Those 24 more entries of 424 bits are about 10,200 flops, which a
+quick synthesis put at 17% more cells (216,109 against 184,274) and which
+would lift utilization from 50% to about 58% in the fixed outline, with the
+final revision near 62% against its 54%. We do not build it. The case stands
+as a known miss of the two-records-a-cycle packer, and the three-read packer
+above is the fix that fits the outline.
 
 The drop rule
 ^^^^^^^^^^^^^
