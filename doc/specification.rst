@@ -585,6 +585,15 @@ registers come out spread over more than 120 ps. After the build the flow
 puts delay buffers in front of each gate and in front of the register tree
 until every register lands in one window below the latest.
 
+Before that balancing, leaves whose sinks lie far apart are split. The
+predicates' constant registers and the SRAM clocks have leaf nets 50 to
+120 um across, and their far pins read over 60 ps of slew at SS, which is
+sign-off's bar at TT. Each such leaf is divided into two halves by distance
+from its driver, each half behind a new buffer at its centre, for up to three
+rounds. This keeps every clock pin under 60 ps at SS on placement parasitics,
+but each round puts a buffer's delay on the split leaves alone, and the
+balancing cannot take it back on single leaves of the register tree.
+
 The window follows from hold. Scan chains join neighbouring flops through
 their scan inputs with no logic between, so at FF every picosecond by which
 a capturing flop is clocked after its launching neighbour has to be paid in

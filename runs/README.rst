@@ -242,3 +242,21 @@ give the figure.
      - see the record
      - -
      - -
+   * - Fifth pass, first try: queue arrays, long clock wires buffered (``09_fifth_pass.rst``)
+     - ``0fc4bb3``, clock hook ``bf1e1ad``, RTL ``0fc4bb3``
+     - ``make signoff`` from a clone, stopped in global routing after five passes
+     - -4.4 at placement (from -169.4), -100.6 after the tree stage's hold repair
+     - -0.046 at placement, -2.2 after the tree stage
+     - +4.0 ps after 4,484 hold buffers, repair ended
+     - 3,141 tracks in 2,115 gcells after five passes
+     - -
+     - -
+   * - Fifth pass, second try: gates in the queue rows, slow leaves split (``09_fifth_pass.rst``)
+     - ``d95f2a3``, clock hook ``8f24184``, RTL ``0fc4bb3``
+     - ``make signoff`` from a clone, global routing still running at the time of the record
+     - -6.7 at placement (from -153.4), -207.3 after the tree stage's hold repair
+     - -0.056 at placement, -3.5 after the tree stage
+     - +4.6 ps after 3,724 hold buffers, repair ended
+     - 1,199 tracks after five passes, 671 after ten, 325 after fifteen, still falling
+     - -
+     - -

@@ -18,8 +18,13 @@ one on a layout. The fourth pass (`runs/08_fourth_pass.rst`) took the same
 netlist through new constraints, setup repair, a balanced clock tree and scan
 chains reordered by clock leaf, to a clean tree stage (setup and hold met on
 placement parasitics), but global routing still overflows beside the east
-record-buffer group, so it has no routed layout. `signoff/pending` lists each
-miss.
+record-buffer group, so it has no routed layout. The fifth pass
+(`runs/09_fifth_pass.rst`) ran `make signoff` from a clone on the RTL as
+merged after the freeze, with the record buffer's descriptor queue placed as
+two arrays and the slow clock leaves split. Its global route fell to 325
+tracks of overflow after fifteen passes and was still falling, but no
+detailed route of it is recorded yet. `signoff/pending`
+lists each miss.
 
 The final revision (array-index steps) exists as a specification, a model,
 vectors, and RTL and bench patches in `eco/` that pass the function checks
@@ -33,7 +38,9 @@ SRAMs' typical-only Liberty are estimates. "Third pass" is the layout of
 `runs/07_third_full_pass.rst`, built from commit `6932ba5` (RTL `80c1d2c`).
 "Fourth pass" is `runs/08_fourth_pass.rst`: the netlist of RTL `80c1d2c`
 through the flow of commits `a63c0ab` (placement) and `6b07268` (clock
-trees and global routing).
+trees and global routing). "Fifth pass" is the second try of
+`runs/09_fifth_pass.rst`: `make signoff` from a clone of `d95f2a3`, with the
+clock hook of `8f24184`, on the RTL of `0fc4bb3`.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -42,11 +49,12 @@ trees and global routing).
 | Backlog rate cases | at least 999 | 1000 (half-filled chunks) and 945 (one short record a chunk), each over the rounds after its backlog settles | same run | open; see the open items |
 | Bench, coverage, mutants | every run passes; 90% of lines and branches; 85% of 30 and 70% of 20 | 15 of 16 bench items, the rate run failing on the backlog case; coverage and mutants cannot run while it fails. On a copy of `d2fa41f` whose rate run only prints that figure they read 100% of lines and of branches, and 100% and 95% (19 of 20) | same run | open |
 | Cells | 170,000 planned (sign-off's `cells`, from the first synthesis) | 155,339 after synthesis of `80c1d2c`, `NUM_PREDICATES` = 12; size check passed (155,323 as it counts) | third pass, `6932ba5` | met |
-| Setup at placement, `core_clk` (SS) | WNS no worse than -47 ps | -2.2 ps (TNS -5.5 ps) after detailed placement and setup repair, from -185.5 ps before repair | fourth pass, `a63c0ab` | met |
+| Setup at placement, `core_clk` (SS) | WNS no worse than -47 ps | -6.7 ps (TNS -55.9 ps) after detailed placement and setup repair, from -153.4 ps before repair | fifth pass | met |
 | Setup at placement, `host_clk` (SS) | WNS no worse than -62 ps | no failing endpoint | same run | met |
-| Clock skew after the tree (SS, propagated, placement parasitics) | about 60 ps for `core_clk`, 40 ps for `host_clk` | `core_clk` registers 518 to 580 ps (62 ps), SRAMs 492 to 545 ps, ahead of them by design; `host_clk` 156 to 193 ps (37 ps) | fourth pass, `flow/clock_report.tcl`, `b935f93` | `host_clk` met, `core_clk` 2 ps over |
-| Hold after the tree stage (SS and FF, placement parasitics) | no endpoint, no bound hit | 0 endpoints after 8,084 hold buffers, repair ended on its own | fourth pass, `df729a0` | met at this stage |
-| Global routing | no overflow | 2,488 tracks after five of 30 passes, 701 after ten, 830 after fifteen, in the record buffer's descriptor-queue blocks and over the west group's third macro | fourth pass, `6b07268` | open |
+| Clock skew after the tree (SS, propagated, placement parasitics) | about 60 ps for `core_clk`, 40 ps for `host_clk` | `core_clk` registers 499 to 602 ps (103 ps), gated registers 535 to 614 ps, SRAMs 482 to 530 ps, ahead of them by design; `host_clk` 169 to 188 ps (19 ps) | fifth pass, `flow/clock_report.tcl` | `host_clk` met, `core_clk` open (the fourth pass had 62 ps before the slow leaves were split) |
+| Clock slew after the tree (SS, placement parasitics) | sign-off's 60 ps at TT | at most 58.2 ps at SS on every register and SRAM clock pin, after 56 leaf buffers | fifth pass | met at this stage |
+| Hold after the tree stage (SS and FF, placement parasitics) | no endpoint, no bound hit | 0 endpoints (+4.6 ps) after 3,724 hold buffers, repair ended on its own; setup then -207 ps on 72 endpoints | fifth pass | hold met at this stage, setup open |
+| Global routing | no overflow | 1,199 tracks after five of 30 passes, 671 after ten, 325 after fifteen and still falling, in and around the descriptor queue's bank 1 (the fourth pass: 2,488, 701, then 830) | fifth pass | open |
 | Utilization (specification's definition) | 50% | 50.1% on a 327.24 x 218.16 um core (sign-off's `utilisation_pct` 61.8%) | `make check-floorplan` on the third pass's `6_final.odb`, `6932ba5` | met, outline fixed at RTL freeze |
 | Die area (sign-off goal) | 73,765 to 73,766 um2 | 73,765.5 um2 (331.56 x 222.48 um) | third pass, `eac93c9` record | met |
 | Floorplan and scan rules (keep-out, pin sides, macro rows, 12 chains) | as specified | all held | same run | met |
@@ -75,6 +83,7 @@ The final revision's figures, from its own runs before it was merged
 | Cells | about 8% over the base | 164,700 after flow synthesis (+6.0%), 22,469 um2 of cells (+4.7%) | `562caec` | met |
 | Utilization in the base outline | about 54% | 52.4% at global placement, pins, macros and outline equal to the base's | `562caec` | met at global placement |
 | Setup into the A1 row registers | as the base | -271 ps at global placement before repair (the base +38 ps) | `562caec` | open |
+| Setup at placement, `core_clk` (SS) | WNS no worse than -47 ps, as the base | -160.0 ps (TNS -27.0 ns) after detailed placement and bounded repair, from -351.8 ps, worst at the A1 row registers (`u_automata.row`); 165,473 cells after synthesis | `make place VARIANT=final` from a clone of `62f7aa1` | open |
 
 ## Tools
 
@@ -124,7 +133,13 @@ its planted fault.
 
 Open, with the reasons in `signoff/pending` and the run records:
 
-- Global routing of the fourth pass overflows beside the east record-buffer
+- Global routing of the fifth pass overflowed by 1,199 tracks after five
+  passes, 671 after ten and 325 after fifteen, almost all in and around the
+  descriptor queue's bank 1, where the transition tables' outputs, the
+  automaton state and the scan-enable tree cross the array. It was still
+  running, still falling, when the record was written, so this commit has no
+  detailed route and no sign-off run on a new layout.
+- Global routing of the fourth pass overflowed beside the east record-buffer
   group, so no detailed route was started. The record-buffer macros stand in
   pairs with their pins facing one 9 um channel, 538 pins in each, and the
   overflow sits in and beside those channels and over the macros, where only
@@ -139,20 +154,25 @@ Open, with the reasons in `signoff/pending` and the run records:
 - The flow's ECO stage (`make eco`) is written but has not run to its end:
   on the third pass's layout its incremental global route did not finish,
   behind that layout's overflow.
-- Clock slew: sign-off's bar is 60 ps at TT. After the fourth pass's tree, 69
-  register clock pins are over 80 ps at SS, on leaf nets of the
-  configuration's table clocks and of two predicate banks, and the SRAM clock
-  pins reach 176 ps at SS. Neither has been repaired yet.
-- `core_clk`'s registers land within 62 ps after balancing, 2 ps over the
-  target.
+- Clock slew: sign-off's bar is 60 ps at TT. The fifth pass's clock hook
+  splits each leaf net with a clock pin over 60 ps at SS, and after its tree
+  every register and SRAM clock pin reads at most 58.2 ps at SS on placement
+  parasitics. Routed clock slew has not been measured.
+- Clock skew: the split leaves arrive later than the rest of the register
+  tree, so `core_clk`'s ungated registers span 499 to 602 ps (103 ps) in the
+  fifth pass, against 62 ps in the fourth and a target of about 60 ps. The
+  balancing script delays whole gated branches and the register tree's root,
+  not single leaves, so it cannot close this. The larger skew is the likely
+  cause of the setup that hold repair gave up at the tree stage (-207 ps on
+  72 endpoints).
 - Setup and hold on the routed layout, at every corner and in both modes,
   wait for a clean route. The fourth pass met both at the tree stage on
   placement parasitics.
-- RTL changes since the freeze are merged but not yet through the flow: the
-  packer and record-buffer retiming (commits `1d8e213`, `09747e4`, `607d01d`,
-  `ce3b7a9`, `55d61ae`), and copies of the key hash's chunk and of
-  `gap_start` for each consumer (`e63ef4e`, `61ca4fe`, `65666cf`). The
-  fourth pass's netlist is the frozen one.
+- RTL changes since the freeze (the packer and record-buffer retiming,
+  commits `1d8e213`, `09747e4`, `607d01d`, `ce3b7a9`, `55d61ae`, and copies of
+  the key hash's chunk and of `gap_start` for each consumer, `e63ef4e`,
+  `61ca4fe`, `65666cf`) went through the flow for the first time in the fifth
+  pass, to the tree stage and global routing only.
 - The automaton A2 loop runs 895 ps on the placed die against the 754 ps
   that the specification allows a loop. Setup repair brings the whole design
   to -2.2 ps at placement, so the loop no longer limits the clock, but it is
@@ -163,8 +183,10 @@ Open, with the reasons in `signoff/pending` and the run records:
   descriptor queue has filled. The bench runs it for 24 rounds and measures
   the 8 after them. The packer ends at most two of these records a cycle,
   and the egress FIFO's eight beats do not cover the cycles that the host
-  then waits (the specification, Sixteen record ends a beat). While the rate
-  run fails, sign-off's coverage and mutants checks cannot run, because both
+  then waits (the specification, Sixteen record ends a beat). An egress FIFO
+  deep enough would need 32 entries, about 10,200 more flops and 58%
+  utilization in the fixed outline, so the fix is a packer with three chunk
+  reads a cycle, which is not built. While the rate run fails, sign-off's coverage and mutants checks cannot run, because both
   need every run to pass.
 - The final revision misses setup into its A1 row registers by 271 ps at
   global placement before repair, and has not been placed, routed or signed
@@ -195,8 +217,8 @@ Open, with the reasons in `signoff/pending` and the run records:
   specification's budgets, so that the `sdc` check holds every port.
 - `make ci` took 35 minutes (2,103 s) from a clean clone of commit
   `c14b3f6` with an empty home, beside two flow runs on the same machine,
-  and 36 minutes (2,156 s) from `b9a3242`, against 53 minutes for
-  `6932ba5`.
+  36 minutes (2,156 s) from `b9a3242`, and 36 minutes (2,156 s) from
+  `62f7aa1` beside the fifth pass, against 53 minutes for `6932ba5`.
 
 ## Layout of the repository
 
