@@ -131,6 +131,7 @@ ten passes::
         5           955         1,199
        10           589           671
        15           297           325
+       20           561           641
 
 All of it is horizontal congestion, and almost all lies in and around bank 1
 (x 190 to 255 um, y 40 to 140 um), in narrow upright strips at the columns of
@@ -139,11 +140,11 @@ scan-enable tree (937 mentions in the gcells over capacity), the transition
 tables' row outputs on their way north from the south macros (714), the
 remaining subtrees that the tree builder still builds under each span gate
 (about 1,250 together with the match clocks), and the automaton state. Bank 0,
-away from that traffic, has only a few gcells left. Unlike the fourth pass's
+away from that traffic, has only a few gcells left. Like the fourth pass's
 route, which rose again from 701 to 830 tracks between its tenth and fifteenth
-passes, this one keeps falling. It was still running at the time of this
-record, so whether it reaches zero, and the detailed route and sign-off run
-that ``make signoff`` would start from it, are not recorded here.
+passes, this one turned after its fifteenth pass and rose to 641 tracks by
+its twentieth, so it is not converging either, only lower. It was still
+running at the time of this record, without a detailed route or sign-off run.
 
 Overflow after five passes of the second try (``flow/congestion.py``; macros
 lilac, keep-out red, gcells over capacity by one, two and three or more

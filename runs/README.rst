@@ -257,6 +257,6 @@ give the figure.
      - -6.7 at placement (from -153.4), -207.3 after the tree stage's hold repair
      - -0.056 at placement, -3.5 after the tree stage
      - +4.6 ps after 3,724 hold buffers, repair ended
-     - 1,199 tracks after five passes, 671 after ten, 325 after fifteen, still falling
+     - 1,199 tracks after five passes, 671 after ten, 325 after fifteen, 641 after twenty
      - -
      - -

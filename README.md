@@ -22,8 +22,8 @@ record-buffer group, so it has no routed layout. The fifth pass
 (`runs/09_fifth_pass.rst`) ran `make signoff` from a clone on the RTL as
 merged after the freeze, with the record buffer's descriptor queue placed as
 two arrays and the slow clock leaves split. Its global route fell to 325
-tracks of overflow after fifteen passes and was still falling, but no
-detailed route of it is recorded yet. `signoff/pending`
+tracks of overflow after fifteen passes and rose to 641 by the twentieth, so
+it does not converge yet and has no detailed route. `signoff/pending`
 lists each miss.
 
 The final revision (array-index steps) exists as a specification, a model,
@@ -54,7 +54,7 @@ clock hook of `8f24184`, on the RTL of `0fc4bb3`.
 | Clock skew after the tree (SS, propagated, placement parasitics) | about 60 ps for `core_clk`, 40 ps for `host_clk` | `core_clk` registers 499 to 602 ps (103 ps), gated registers 535 to 614 ps, SRAMs 482 to 530 ps, ahead of them by design; `host_clk` 169 to 188 ps (19 ps) | fifth pass, `flow/clock_report.tcl` | `host_clk` met, `core_clk` open (the fourth pass had 62 ps before the slow leaves were split) |
 | Clock slew after the tree (SS, placement parasitics) | sign-off's 60 ps at TT | at most 58.2 ps at SS on every register and SRAM clock pin, after 56 leaf buffers | fifth pass | met at this stage |
 | Hold after the tree stage (SS and FF, placement parasitics) | no endpoint, no bound hit | 0 endpoints (+4.6 ps) after 3,724 hold buffers, repair ended on its own; setup then -207 ps on 72 endpoints | fifth pass | hold met at this stage, setup open |
-| Global routing | no overflow | 1,199 tracks after five of 30 passes, 671 after ten, 325 after fifteen and still falling, in and around the descriptor queue's bank 1 (the fourth pass: 2,488, 701, then 830) | fifth pass | open |
+| Global routing | no overflow | 1,199 tracks after five of 30 passes, 671 after ten, 325 after fifteen, 641 after twenty, in and around the descriptor queue's bank 1 (the fourth pass: 2,488, 701, then 830) | fifth pass | open |
 | Utilization (specification's definition) | 50% | 50.1% on a 327.24 x 218.16 um core (sign-off's `utilisation_pct` 61.8%) | `make check-floorplan` on the third pass's `6_final.odb`, `6932ba5` | met, outline fixed at RTL freeze |
 | Die area (sign-off goal) | 73,765 to 73,766 um2 | 73,765.5 um2 (331.56 x 222.48 um) | third pass, `eac93c9` record | met |
 | Floorplan and scan rules (keep-out, pin sides, macro rows, 12 chains) | as specified | all held | same run | met |
@@ -134,10 +134,10 @@ its planted fault.
 Open, with the reasons in `signoff/pending` and the run records:
 
 - Global routing of the fifth pass overflowed by 1,199 tracks after five
-  passes, 671 after ten and 325 after fifteen, almost all in and around the
+  passes, 671 after ten, 325 after fifteen and 641 after twenty, almost all in and around the
   descriptor queue's bank 1, where the transition tables' outputs, the
   automaton state and the scan-enable tree cross the array. It was still
-  running, still falling, when the record was written, so this commit has no
+  running, not converging, when the record was written, so this commit has no
   detailed route and no sign-off run on a new layout.
 - Global routing of the fourth pass overflowed beside the east record-buffer
   group, so no detailed route was started. The record-buffer macros stand in
