@@ -68,13 +68,18 @@ proc row_under {rows_at y x0 x1} {
 }
 
 # Anchors from the record-buffer macros
-# Bank 0 sits between the west and east macro groups, centered on their
-# height. Bank 1 sits under the east group, 4 um below its halo.
+# Bank 0 sits between the west and east macro groups and bank 1 east of the
+# east group, in the north-east corner, both centered on the groups' height.
+# In the fifth pass bank 1 stood under the east group and filled 69 um of the
+# 87 um band between the north and south macro rows. The transition tables'
+# outputs, the automaton state and the scan-enable tree then crossed it or
+# squeezed under it, and global routing overflowed there (850 of its 1,199
+# tracks after five passes), while bank 0 between the groups carried 108.
+# No pin lies on the north edge, and the east group's pins face west.
 set west_group [macro_box {u_recbuf.bank\[3\].u_sram.u_macro}]
 set east_group_first [macro_box {u_recbuf.bank\[4\].u_sram.u_macro}]
 set east_group_last [macro_box {u_recbuf.bank\[7\].u_sram.u_macro}]
 set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
-set channel [expr {round(4 * $dbu)}]
 
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -94,9 +99,9 @@ set center_y0 [expr {([$west_group yMin] + [$west_group yMax]) / 2}]
 set top(0) [snap [expr {$center_y0 + $array_height / 2}] $row_y0 $row_height]
 set left(0) [snap [expr {$center_x0 - $array_width / 2}] [$core xMin] $site_width]
 
-set center_x1 [expr {([$east_group_first xMin] + [$east_group_last xMax]) / 2}]
-set top(1) [snap [expr {[$east_group_first yMin] - $halo - $channel}] $row_y0 $row_height]
-set left(1) [snap [expr {$center_x1 - $array_width / 2}] [$core xMin] $site_width]
+set center_y1 [expr {([$east_group_last yMin] + [$east_group_last yMax]) / 2}]
+set top(1) [snap [expr {$center_y1 + $array_height / 2}] $row_y0 $row_height]
+set left(1) [snap [expr {[$east_group_last xMax] + $halo + $site_width - 1}] [$core xMin] $site_width]
 
 set fixed_boxes {}
 foreach inst [$block getInsts] {
