@@ -585,14 +585,19 @@ registers come out spread over more than 120 ps. After the build the flow
 puts delay buffers in front of each gate and in front of the register tree
 until every register lands in one window below the latest.
 
-Before that balancing, leaves whose sinks lie far apart are split. The
-predicates' constant registers and the SRAM clocks have leaf nets 50 to
-120 um across, and their far pins read over 60 ps of slew at SS, which is
-sign-off's bar at TT. Each such leaf is divided into two halves by distance
-from its driver, each half behind a new buffer at its centre, for up to three
-rounds. This keeps every clock pin under 60 ps at SS on placement parasitics,
-but each round puts a buffer's delay on the split leaves alone, and the
-balancing cannot take it back on single leaves of the register tree.
+Before that balancing, two changes are made to the built tree. First, each
+row of the descriptor queue's arrays (see Descriptor queue arrays) gets one
+BUFx12f under its clock gate in place of the builder's subtree of four leaves,
+so that one clock wire rather than five runs along the row. Second, leaves
+whose sinks lie far apart are split. The predicates' constant registers and
+the SRAM clocks have leaf nets 50 to 120 um across, and their far pins read
+over 60 ps of slew at SS, which is sign-off's bar at TT. Each such leaf is
+divided at the median of its sinks along its longer side. Its buffer moves to
+the centre of one half, and a copy of the buffer on the same input drives the
+other half from its centre, so that no level is added and the split leaves
+stay level with the rest of the register tree. This runs for up to three
+rounds. A leaf driven by a clock gate or a fixed cell gets a new buffer in
+front of each half instead, since a copied gate would add a latch.
 
 The window follows from hold. Scan chains join neighbouring flops through
 their scan inputs with no logic between, so at FF every picosecond by which
@@ -870,10 +875,12 @@ as an array before global placement: one slot a row, one bit a column, and a
 free row under each slot row for the read AND-OR gates. A slot row holds 16
 span bits, the span clock gate, the other 16 span bits, the match clock gate
 and the 8 match bits, so that each gate sits with its own flops. An array is
-55.9 x 69.1 um. Bank 0 stands between the
-two record-buffer groups, centred on their height, and bank 1 under the east
-group, 4 um below its halo. The cells stay fixed through the rest of the
-flow, and the placer fills the free rows to the placement density.
+55.9 x 69.1 um. Bank 0 stands between the two record-buffer groups and bank 1
+east of the east group, in the north-east corner, both centred on the groups'
+height. Bank 1 first stood under the east group, where it filled most of the
+band between the macro rows, and the band's traffic overflowed in global
+routing around it. The cells stay fixed through the rest of the flow, and the
+placer fills the free rows to the placement density.
 
 Pins
 ^^^^
