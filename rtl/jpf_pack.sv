@@ -459,27 +459,34 @@ module jpf_pack
   // is dropped once the buffer has moved 1,024 chunks past it, so that it is
   // never taken for a chunk 2,048 later.
   for (genvar c = 0; c < 4; c++) begin : column_state
+    logic [8:0]  row;
+    logic [7:0]  address;
+    logic        valid;
     logic [10:0] age;
 
-    assign age = committed - {held_row[c], 2'(c)};
+    assign age = committed - {row, 2'(c)};
 
     always_ff @(posedge clock) begin
       if (reset || host_cleared) begin
         read_valid[c] <= 1'b0;
-        held_valid[c] <= 1'b0;
+        valid <= 1'b0;
       end else begin
         read_valid[c] <= go && column_read[c];
         if (go && column_read[c]) begin
-          held_valid[c] <= 1'b1;
+          valid <= 1'b1;
         end else if (age[10]) begin
-          held_valid[c] <= 1'b0;
+          valid <= 1'b0;
         end
       end
       if (go && column_read[c]) begin
-        held_row[c] <= column_chunk[c][10:2];
-        read_row[c] <= column_chunk[c][9:2];
+        row <= column_chunk[c][10:2];
+        address <= column_chunk[c][9:2];
       end
     end
+
+    assign held_row[c] = row;
+    assign held_valid[c] = valid;
+    assign read_row[c] = address;
   end
 
   always_ff @(posedge clock) begin
@@ -513,7 +520,6 @@ module jpf_pack
   // Chunk data returning from the buffer, a register per column, so that a
   // byte's place in it is the low seven bits of its address
   logic [3:0]    read_returning;
-  logic [255:0]  column_bytes [4];
   logic [1023:0] chunk_data;
 
   always_ff @(posedge clock) begin
@@ -534,11 +540,13 @@ module jpf_pack
       .gated_clock (data_clock)
     );
 
+    logic [255:0] bytes;
+
     always_ff @(posedge data_clock) begin
-      column_bytes[c] <= read_data[256*c +: 256];
+      bytes <= read_data[256*c +: 256];
     end
 
-    assign chunk_data[256*c +: 256] = column_bytes[c];
+    assign chunk_data[256*c +: 256] = bytes;
   end
 
   // Token pipeline, aligned with the read. The extract stage's shifts, byte
@@ -594,11 +602,30 @@ module jpf_pack
   end
 
   // Extract: the three pieces side by side from byte 0, each turned out of
-  // the four columns by the low bits of its address
+  // the four columns by the low bits of its address. The rotation takes the
+  // largest step first and keeps only the bytes that later steps can still
+  // reach, about a third of the multiplexers of a rotation of all 128 bytes.
   function automatic logic [255:0] rotated(input logic [1023:0] data, input logic [6:0] shift);
-    logic [2047:0] doubled;
-    doubled = {data, data};
-    return doubled[{shift, 3'b000} +: 256];
+    logic [7:0] bytes [128];
+    logic [7:0] turned [128];
+    logic [255:0] result;
+    for (int i = 0; i < 128; i++) begin
+      bytes[i] = data[8*i +: 8];
+    end
+    for (int step = 6; step >= 0; step--) begin
+      for (int i = 0; i < 128; i++) begin
+        if (i < 32 + (1 << step) - 1) begin
+          turned[i] = shift[step] ? bytes[(i + (1 << step)) % 128] : bytes[i];
+        end else begin
+          turned[i] = 8'd0;
+        end
+      end
+      bytes = turned;
+    end
+    for (int j = 0; j < 32; j++) begin
+      result[8*j +: 8] = bytes[j];
+    end
+    return result;
   endfunction
 
   logic [255:0] first_aligned;
