@@ -922,8 +922,9 @@ and the 8 match bits, so that each gate sits with its own flops. An array is
 east of the east group, in the north-east corner, both centred on the groups'
 height. Bank 1 first stood under the east group, where it filled most of the
 band between the macro rows, and the band's traffic overflowed in global
-routing around it. The cells stay fixed through the rest of the flow, and the
-placer fills the free rows to the placement density.
+routing around it. The cells are fixed for global placement, which fills the
+free rows to the placement density, and released after it, so that repair can
+size the flops up and detailed placement legalizes them with the rest.
 
 Pins
 ^^^^

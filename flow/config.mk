@@ -70,7 +70,7 @@ export PLACE_DENSITY      = 0.62
 # placement, one slot a row.
 export PRE_GLOBAL_PLACE_TCL = flow/queue_array.tcl
 export GPL_TIMING_DRIVEN  = 0
-export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = flow/post_global_place.tcl
 export SCAN_CHAINS        = 12
 export POST_DETAIL_PLACE_TCL = flow/place_repair.tcl
 # Slew and capacitance are repaired with a margin from the resize stage on, so

@@ -8,8 +8,8 @@
 # AND-OR gates. Each slot's clock gates stand in its row, the span gate among
 # the span bits and the match gate beside the match bits. With the gates left
 # to the placer, the fifth pass's first try put them past the arrays' east
-# edges, and their enables and clock trees overflowed there. The cells stay
-# fixed through the rest of the flow.
+# edges, and their enables and clock trees overflowed there. The cells are
+# fixed for global placement and released after it (flow/post_global_place.tcl).
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
