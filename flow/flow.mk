@@ -47,8 +47,9 @@ JEMALLOC := $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
 route: cts
 	LD_PRELOAD=$(JEMALLOC) $(ORFS) route
 
-# Fill, the final report with extracted parasitics, and the GDS
-final: route
+# Fill, the final report with extracted parasitics, and the GDS, on the
+# routed database after the timing ECO (flow/eco.mk)
+final: eco
 	$(ORFS) finish
 
 # The whole sign-off on a build from this checkout, then the project's own
