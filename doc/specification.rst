@@ -384,53 +384,41 @@ Record buffer schedule
 
 The record buffer is eight 256x128 macros side by side. A chunk takes two
 macros, so a row of 1,024 bits holds four chunks, and chunk ``i`` lies in row
-``i div 4``, column ``i mod 4``. The two macros of a column share their
-address, and every macro makes one access a cycle, so the buffer makes four
-column accesses a cycle, each at its own row.
+``i div 4``, column ``i mod 4``. Columns 0 and 1 form pair A and columns 2 and
+3 pair B. Every macro makes one access a cycle.
 
 A chunk is captured once, when the last group of the chunk leaves E2, into
-the write stage of its column, registers that stand beside its macros, so the
-path into each macro starts at flops next to it. The packer reads up to three
-columns a cycle. A staged chunk is written in the first cycle after its
-capture in which the packer does not read its column. The next chunk of the
-same column can be captured four cycles later at the earliest, so one stage
-per column is enough if the chunk is written by then. A chunk that has
-waited three cycles therefore blocks its column's read in the fourth, and
-``jpf_recbuf`` tells the packer a cycle ahead (``read_blocked``). Writes can
-go out of order, and ``committed`` counts the chunks up to the first one
-still staged. At most four chunks are staged, and the packer treats every
-chunk from ``committed`` on as unwritten, so a read never uses a row whose
-write is still waiting. Assertions in the record buffer check each of these
-steps.
-
-A packer that reads each chunk once and in order reads a column at most
-three times in any four cycles, so a staged chunk finds its free cycle
-without a block. A block stalls the packer for a cycle only when its reads
-skip ahead, as when a short passing record stands in every fourth chunk and
-the others fail.
+the write stage of its two macros, registers that stand beside them. It is
+written from there in the next cycle, so writes come at most one a cycle and
+in column order, and the path into each macro starts at flops next to it. The
+packer reads both chunks of one pair of one row in a cycle, and never the same
+pair in two cycles running. A staged write to the pair that is being read
+waits one more cycle in its stage. In the next cycle the reader is on the
+other pair or idle, so the write goes in then. The next chunk of the same
+column arrives four chunks later, so one stage per column is enough. The
+packer counts a chunk as written only once it is in the macro. At most the two
+newest chunks are staged, and those are the two that it still treats as
+unwritten, so a read never uses a row whose write is still waiting. Assertions
+in the record buffer check each of these steps. A reader that follows a record
+in order alternates the pairs by itself, so it takes two chunks a cycle while
+the writes go on at one.
 
 Record descriptors
 ^^^^^^^^^^^^^^^^^^
 
 Every record that ends in the stream gets a descriptor in ``jpf_recbuf``: the
 byte addresses of its first and last bytes and, once its verdict arrives, its
-match vector. The descriptors wait in a queue of 256 entries, in stream order,
-held in flops as two banks of 128 slots, even positions in one and odd ones
-in the other. The queue is read in four groups by the two low bits of the
-position (the bank, then the slot's parity), each with a one-hot read select
-over its 64 slots. Any three positions in a row fall in three different
-groups, so three descriptors are read a cycle with the same AND-OR gates as
-one read per bank. The three at the head are read into registers a cycle
-ahead, once they have their verdicts, so ``jpf_pack`` can take three a cycle.
-
-The packer drops failing records as it fetches them and keeps up to six
-passing ones in a window, with each record's length, its last chunk and
-whether it is shorter than 32 bytes worked out at fetch. It fetches as many as
-the window has room for before the cycle's records leave it, up to three, so
-a window of four takes two and a window of five takes one. Six places let a
-packer that ends three records every cycle keep three in the window. With
-five it would settle into five records in two cycles. A chunk is freed once
-every record that touches it has been sent or dropped.
+match vector. The descriptors wait in a queue of 256 entries, in stream order.
+The two at the head are read into registers a cycle ahead, once both have
+their verdicts, so ``jpf_pack`` can take two a cycle. The packer drops failing
+records as it fetches them and keeps up to four passing ones in a window,
+with each record's length, its bytes in the first chunk pair and its last
+chunk worked out at fetch. It fetches as many as the window has room for
+before the cycle's records leave it, up to two, so a window of three takes
+one. A rule of room for two alone lets a packer that ends two records every
+cycle settle into four records in three cycles, with the window falling from
+three to one and refilling. A chunk is freed once every record that touches
+it has been sent or dropped.
 
 The queue must never overflow, although a chunk can end up to 16 records and
 the host may withhold its credits for as long as it likes. A group holds at
@@ -446,33 +434,8 @@ registered again. Six groups of two ends fill the last 12 entries, so 244 is
 the threshold, and an assertion checks that the queue never holds more than
 256. A change to how the hold is registered changes this count.
 
-Three chunk reads a cycle
-^^^^^^^^^^^^^^^^^^^^^^^^^
-
-``jpf_pack`` works from the cursor, the next byte to send of the first record
-in its window, and from the chunk that holds it and the two after it. Each
-cycle it takes up to 32 bytes in up to three pieces:
-
-- the first record from the cursor, 32 bytes or up to its end;
-- when the first record ends there, the next record, either whole or cut at
-  the end of the 32 bytes, as long as it lies in the three chunks and, when it
-  is cut, starts in the first two of them;
-- when the second record ends there too, the record after it, whole, as long
-  as it ends in the three chunks and within the 32 bytes.
-
-It keeps a 256-bit data register for each column and the row that the
-register holds. A chunk of the three that is written and not held is read
-with the cycle's pieces, so a chunk is read once while the packer moves
-through it. Taking 32 bytes of a long record reads about one chunk a cycle,
-and taking three short records reads three. Each byte lies at the low seven
-bits of its address in the four registers, so the extract stage turns each
-piece out of them by a rotation of the 128 bytes and places the three side by
-side. The append stage adds them after the partly filled beat and places up to
-three record ends, and the scheduler reserves room in the egress FIFO for
-every beat that it starts, as before. The quick generic synthesis used for
-the size comparisons below counts 190,081 cells with this packer (commit
-``680c32a``) against 184,274 with the one that read a pair of chunks, 3.2%
-more, most of it in ``jpf_pack``.
+Two chunk reads a cycle
+^^^^^^^^^^^^^^^^^^^^^^^
 
 The host takes 32 bytes per ``host_clk`` cycle, which is 32 x 0.8 / 1.06 =
 24.15 bytes per ``core_clk`` cycle. While a long passing record is sent at that
@@ -489,10 +452,11 @@ with the input, and the backlog never drains. A round then takes 132.5 + 100 =
 232.5 cycles for 200 chunks, and the input falls to about 860 chunks per 1,000
 cycles. At two reads a cycle the half-filled chunks are limited by the host
 instead, at 1,600 / 24.15 = 66.3 cycles, and a round takes 198.8 cycles, within
-its 200. The bench's rate run plays 10 rounds of this case and then measures
-10 more, and reads 1,000 chunks per 1,000 cycles. The backlog stops growing
-within the first few rounds, so the first 10 are enough to show a limit. The
-third read a cycle is for short records, which the next section explains.
+its 200. ``jpf_pack`` handles two record ends a cycle on average for the same
+reason, since two chunks read in one cycle can end two records. The bench's
+rate run plays 10 rounds of this case and then measures 10 more, and reads
+1,000 chunks per 1,000 cycles. The backlog stops growing within the first few
+rounds, so the first 10 are enough to show a limit.
 
 Sixteen record ends a beat
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -513,61 +477,54 @@ count, 7,484 / 32 = 234 beats, which fits. The bytes themselves leave little
 margin (25.6 GB/s against 0.75 x 33.9 = 25.4 GB/s), so ``jpf_pack`` never sends
 a short beat while a later record byte can follow it.
 
-The bytes are not the only limit in this case. A round has 235.4 host cycles
-for its 233.9 beats, so the host may wait for at most 1.5 host cycles (2.0
-core cycles) a round. While the packer sends the short records it reads three
-chunks a cycle and ends three records, one from each, so it takes 21 bytes a
-cycle against the 24.15 that the host could take. The 100 short records take
-33.3 cycles to pack and 700 / 24.15 = 29.0 cycles to send, so the egress FIFO
-and the beats on their way to it must hold the other 4.3 cycles of host data,
-3.3 beats, when the short records begin.
+The bytes are not the only limit in this case, and the packer falls short of
+the other one. A round has 235.4 host cycles for its 233.9 beats, so the host
+may wait for at most 1.5 host cycles (2.0 core cycles) a round. While the
+packer sends the short records it reads one pair of chunks a cycle, so it ends
+at most two of them a cycle and takes 14 bytes a cycle, against the 24.15 that
+the host could take. The 100 short records take 50 cycles to pack and 700 /
+24.15 = 29.0 cycles to send. A full egress FIFO of eight beats covers 256 /
+24.15 = 10.6 cycles of them, so the host waits at least 50 - 29.0 - 10.6 = 10.4
+cycles a round. Every round therefore leaves a backlog, the descriptor queue
+fills (each short record takes an entry, so it fills before the buffer does),
+the event stage holds, and the input settles at the packer's pace, which is at
+most 312 / (312 + 10.4 - 2.0) = 974 chunks per 1,000 cycles. The bench's rate
+run measures 945 at commit ``ce3b7a9``, 330 cycles a round, because the FIFO is
+not full when the short records begin: the packer reserves room for each beat
+that it starts, sees the host's reads only through the read pointer's
+synchronizer, and a beat reaches the FIFO five cycles after the scheduler
+starts it.
 
-The packer before commit ``39eaec7`` read one aligned pair of chunks a cycle,
-so it ended at most two of these records a cycle and took 14 bytes a cycle.
-The short records then took 50 cycles, and even a full FIFO of eight beats
-(10.6 cycles of host data) left the host waiting at least 50 - 29.0 - 10.6 =
-10.4 cycles a round. The descriptor queue filled after about 20 rounds, and
-the input settled at the packer's pace. The bench's rate run measured 945
-chunks per 1,000 cycles at commit ``ce3b7a9``. With three chunk reads a cycle
-(commit ``39eaec7``) the bench's rate run reads 1,000 on this case, 2,496
-chunks in 2,496 cycles over its last 8 rounds, and the packer takes three
-records in nearly every cycle of the short records.
+The bench runs 24 rounds of this case, in which the queue fills, and then
+measures 8 rounds. A run of 12 rounds ends before the queue fills and reads
+1,000 chunks per 1,000 cycles, which hid the limit. The round's passing share
+is 75.0%, but its worst stretch of 2,048 chunks holds 77.4% passing bytes, a
+little over the rate condition. We keep the case as it is, because a stream
+that repeats the round without end holds the output to the round's share.
 
-Three reads do not yet hold the round for good. While the long record is sent
-the packer is held by the room in the egress FIFO, and its room loop takes
-about the FIFO's eight beats: a beat reaches the FIFO four cycles after the
-scheduler starts it, and the host's reads reach the packer through the read
-pointer's synchronizer. The FIFO therefore holds almost nothing that the host
-has not read when the short records begin, and the 3.3 beats of the previous
-paragraph reach the host late. In trials outside the repository on the RTL of
-``39eaec7``, with the second half of the case lengthened, the host waited
-about 3.1 host cycles a round against the 1.5 allowed, 2.4 of them during the
-short records, and the peak use of the buffer grew by about 2.2 chunks a
-round. After about 200 rounds the descriptor queue's room, which the free
-count takes as two entries a chunk, began to withhold input credits, and over
-the last 8 of 448 rounds the input read 993 chunks per 1,000 cycles (2,496
-chunks in 2,513 cycles). The bench runs 24 rounds of this case and then
-measures 8, which ends long before the queue fills, so its 1,000 does not show
-this limit. The case's worst stretch of 2,048 chunks holds 77.4% passing
-bytes, a little over the rate condition, while its round passes 75.0%.
+Keeping the full rate here needs at least 100 / (29.0 + 10.6) = 2.5 short
+records a cycle, which with one record in each chunk means three chunk reads
+a cycle, and extract and append stages that take three pieces a cycle. The
+eight macros make eight accesses a cycle, of which a chunk write takes two,
+so three reads fit only if reads are scheduled by column rather than by
+aligned pair. The 330 - 320.4 = 9.6 cycles a round that the bench loses
+beyond the bound above would remain, so three reads a cycle alone would give
+about 312 / (312 + 33.3 - 29.0 - 10.6 + 9.6 - 2.0) = 996, and the FIFO's
+free count must also reach the packer sooner.
 
-Closing the rest needs the packer's own four cycles out of the room loop. In
-a trial outside the repository, an outbox of four finished beats in
-``jpf_pack`` (about 1,700 flops), written to the FIFO as soon as it shows room
-and counted into the scheduler's room, held the buffer's peak use at 287
-chunks and read 1,000 chunks per 1,000 cycles over all 448 rounds. It also
-changes what a host reset loses, because beats in the outbox are lost with
-those in the FIFO and a status beat there is sent again, and the bench's
-host-reset run no longer met its record-resync scenario with it. It is not
-built. A deeper egress FIFO was the other way.
-At 945 chunks per 1,000 cycles the host waited about 15.1 host cycles a round,
-and in trials outside the repository each added entry saved about one of them:
-16 entries read 975 over 64 rounds of the case, and 32 entries (the next power
-of two above the 22 needed, for the Gray pointers) read 1,000. Those 24 more
-entries of 424 bits are about 10,200 flops, which a quick synthesis put at 17%
-more cells (216,109 against 184,274) and which would lift utilization from 50%
-to about 58% in the fixed outline, with the final revision near 62% against
-its 54%. We do not build it.
+The other way is to buffer the beats of the long record further ahead of the
+host, about 50 - 29.0 = 21 cycles of host data, 16 beats, twice the egress
+FIFO. That bound is low, because the packer sees the FIFO's room late. At 945
+chunks per 1,000 cycles the host waits about 15.1 host cycles a round against
+the 1.5 allowed, and in trials outside the repository each added entry saved
+about one of them: 16 entries read 975 over 64 rounds of the case, and 32
+entries (the next power of two above the 22 needed, for the Gray pointers)
+read 1,000. Those 24 more entries of 424 bits are about 10,200 flops, which a
+quick synthesis put at 17% more cells (216,109 against 184,274) and which
+would lift utilization from 50% to about 58% in the fixed outline, with the
+final revision near 62% against its 54%. We do not build it. The case stands
+as a known miss of the two-records-a-cycle packer, and the three-read packer
+above is the fix that fits the outline.
 
 The drop rule
 ^^^^^^^^^^^^^

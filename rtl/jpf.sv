@@ -448,23 +448,22 @@ module jpf
 
   // Record buffer and packer
   logic         descriptor_waiting;
-  logic [2:0]   head_ready;
-  logic [15:0]  head_start [3];
-  logic [15:0]  head_end [3];
-  logic [7:0]   head_match [3];
+  logic [1:0]   head_ready;
+  logic [15:0]  head_start [2];
+  logic [15:0]  head_end [2];
+  logic [7:0]   head_match [2];
   logic         status_first;
   logic         status_second;
-  logic         status_third;
   logic         record_open;
   logic [10:0]  committed;
   logic [1:0]   consume;
   logic         status_issue;
   logic         pack_active;
   logic [10:0]  pack_chunk;
-  logic [3:0]    read_valid;
-  logic [7:0]    read_row [4];
-  logic [3:0]    read_blocked;
-  logic [1023:0] read_data;
+  logic         read_valid;
+  logic [7:0]   read_row;
+  logic         read_half;
+  logic [511:0] read_data;
 
   jpf_recbuf u_recbuf (
     .clock              (core_clk),
@@ -481,7 +480,6 @@ module jpf
     .head_match         (head_match),
     .status_first       (status_first),
     .status_second      (status_second),
-    .status_third       (status_third),
     .record_open        (record_open),
     .committed          (committed),
     .consume            (consume),
@@ -490,7 +488,7 @@ module jpf
     .pack_chunk         (pack_chunk),
     .read_valid         (read_valid),
     .read_row           (read_row),
-    .read_blocked       (read_blocked),
+    .read_half          (read_half),
     .read_data          (read_data)
   );
 
@@ -515,7 +513,6 @@ module jpf
     .head_match         (head_match),
     .status_first       (status_first),
     .status_second      (status_second),
-    .status_third       (status_third),
     .record_open        (record_open),
     .committed          (committed),
     .consume            (consume),
@@ -524,7 +521,7 @@ module jpf
     .active_chunk       (pack_chunk),
     .read_valid         (read_valid),
     .read_row           (read_row),
-    .read_blocked       (read_blocked),
+    .read_half          (read_half),
     .read_data          (read_data),
     .status_valid       (status_valid),
     .status_data        (status_data),

@@ -1,14 +1,15 @@
 // Record buffer: every data chunk is written once into eight 256x128 macros
 // (a chunk is two banks side by side, four chunk columns, 256 rows), and a
 // queue of record descriptors pairs each record's byte span with its verdict
-// for jpf_pack. Descriptors with verdicts are read three at a time into read
-// registers and then into the three head registers. Chunks are freed up to
-// the oldest one still needed, the free count also stands for the room left
-// in the descriptor queue, and descriptors_low holds the event stage when the
+// for jpf_pack. Descriptors with verdicts are read into a pair of read
+// registers and then into the two head registers. Chunks are freed up to the
+// oldest one still needed, the free count also stands for the room left in
+// the descriptor queue, and descriptors_low holds the event stage when the
 // queue is nearly full.
-// jpf_pack reads up to three columns a cycle, each at its own row. A chunk
-// waits in the write stage beside its banks until a cycle in which its column
-// is not read, and its fourth cycle there is kept free of reads.
+// Columns 0 and 1 form pair A and columns 2 and 3 pair B. jpf_pack reads an
+// aligned pair each cycle and never the same pair twice running. A chunk is
+// written from a stage beside its banks a cycle after it arrives, or two when
+// a read of its pair comes first.
 module jpf_recbuf
   import jpf_pkg::*;
 (
@@ -22,13 +23,12 @@ module jpf_recbuf
   output logic          descriptors_low,
 
   output logic          descriptor_waiting,
-  output logic [2:0]    head_ready,
-  output logic [15:0]   head_start [3],
-  output logic [15:0]   head_end [3],
-  output logic [7:0]    head_match [3],
+  output logic [1:0]    head_ready,
+  output logic [15:0]   head_start [2],
+  output logic [15:0]   head_end [2],
+  output logic [7:0]    head_match [2],
   output logic          status_first,
   output logic          status_second,
-  output logic          status_third,
   output logic          record_open,
   output logic [10:0]   committed,
   input  logic [1:0]    consume,
@@ -36,10 +36,10 @@ module jpf_recbuf
   input  logic          pack_active,
   input  logic [10:0]   pack_chunk,
 
-  input  logic [3:0]    read_valid,
-  input  logic [7:0]    read_row [4],
-  output logic [3:0]    read_blocked,
-  output logic [1023:0] read_data
+  input  logic          read_valid,
+  input  logic [7:0]    read_row,
+  input  logic          read_half,
+  output logic [511:0]  read_data
 );
 
   localparam int QUEUE = 256;
@@ -213,16 +213,18 @@ module jpf_recbuf
   end
 
   // Descriptor queue storage, even and odd entries in two banks so that the
-  // two entries at the tail or the verdict pointer fall one in each.
+  // two entries at the head, the tail or the verdict pointer fall one in each.
   logic [INDEX_BITS:0] tail_second;
   logic [INDEX_BITS:0] verdict_second;
+  position_t           fetch_second;
   logic [31:0] bank_spans [2][BANK_ENTRIES];
   logic [7:0]  bank_matches [2][BANK_ENTRIES];
-  logic [31:0] fetch_span [3];
-  logic [7:0]  fetch_verdict [3];
+  logic [31:0] fetch_span [2];
+  logic [7:0]  fetch_verdict [2];
 
   assign tail_second = tail[INDEX_BITS:0] + 1'b1;
   assign verdict_second = verdict_pointer[INDEX_BITS:0] + 1'b1;
+  assign fetch_second = fetch + position_t'(1);
 
   // New descriptors are registered per bank beside the queue and written a
   // cycle later, which keeps the record framing off the write broadcast. A
@@ -317,54 +319,57 @@ module jpf_recbuf
     end
   end
 
-  // Head registers: the descriptors at head to head + 2 that have verdicts.
-  // Reads from the queue land in read registers beside it first, and move on
-  // to the head registers a cycle later, so that the read multiplexers and
-  // the wires to the packer fall in separate cycles.
+  // Head registers: the descriptors at head and head + 1 that have verdicts.
+  // Reads from the queue land in a pair of read registers beside it first,
+  // and move on to the head registers a cycle later, so that the read
+  // multiplexers and the wires to the packer fall in separate cycles.
   logic [1:0]  prefetched;
   logic [1:0]  kept;
   logic [1:0]  moved;
-  logic [31:0] prefetch_span [3];
-  logic [7:0]  prefetch_match [3];
+  logic [31:0] prefetch_span [2];
+  logic [7:0]  prefetch_match [2];
   logic [1:0]  read_count;
   logic [1:0]  read_kept;
   logic [1:0]  taken;
-  logic [31:0] read_span [3];
-  logic [7:0]  read_match [3];
+  logic [31:0] read_span [2];
+  logic [7:0]  read_match [2];
 
-  // Reads at the fetch position. Queue positions are read in four groups by
-  // their two low bits (the bank, then the slot's parity), so that any three
-  // in a row fall in different groups. Each group's read entry is held
-  // one-hot and moves by at most one entry a cycle, so the read is an AND-OR
-  // over the group's 64 slots rather than a decoder on every bit.
-  localparam int GROUP_ENTRIES = BANK_ENTRIES / 2;
-
-  logic [GROUP_ENTRIES-1:0] fetch_select [4];
-  logic [31:0]              group_read_span [4];
-  logic [7:0]               group_read_match [4];
-  logic [3:0]               group_advance;
+  // Reads at the fetch position. Each bank's read entry is held one-hot and
+  // moves by at most one entry a cycle, so the read is an AND-OR over the
+  // entries rather than a decoder on every bit.
+  logic [BANK_ENTRIES-1:0] fetch_select [2];
+  logic [31:0]             bank_read_span [2];
+  logic [7:0]              bank_read_match [2];
+  logic [1:0]              bank_advance;
 
   always_comb begin
-    for (int g = 0; g < 4; g++) begin
-      group_read_span[g] = '0;
-      group_read_match[g] = '0;
-      for (int j = 0; j < GROUP_ENTRIES; j++) begin
-        group_read_span[g] = group_read_span[g] | ({32{fetch_select[g][j]}} & bank_spans[g % 2][2 * j + g / 2]);
-        group_read_match[g] = group_read_match[g] | ({8{fetch_select[g][j]}} & bank_matches[g % 2][2 * j + g / 2]);
+    for (int b = 0; b < 2; b++) begin
+      bank_read_span[b] = '0;
+      bank_read_match[b] = '0;
+      for (int j = 0; j < BANK_ENTRIES; j++) begin
+        bank_read_span[b] = bank_read_span[b] | ({32{fetch_select[b][j]}} & bank_spans[b][j]);
+        bank_read_match[b] = bank_read_match[b] | ({8{fetch_select[b][j]}} & bank_matches[b][j]);
       end
     end
-    for (int k = 0; k < 3; k++) begin
-      fetch_span[k] = group_read_span[2'(fetch[1:0] + 2'(k))];
-      fetch_verdict[k] = group_read_match[2'(fetch[1:0] + 2'(k))];
+    if (fetch[0]) begin
+      fetch_span[0] = bank_read_span[1];
+      fetch_span[1] = bank_read_span[0];
+      fetch_verdict[0] = bank_read_match[1];
+      fetch_verdict[1] = bank_read_match[0];
+    end else begin
+      fetch_span[0] = bank_read_span[0];
+      fetch_span[1] = bank_read_span[1];
+      fetch_verdict[0] = bank_read_match[0];
+      fetch_verdict[1] = bank_read_match[1];
     end
   end
 
-  for (genvar g = 0; g < 4; g++) begin : fetch_group
+  for (genvar b = 0; b < 2; b++) begin : fetch_bank
     always_ff @(posedge clock) begin
       if (reset) begin
-        fetch_select[g] <= GROUP_ENTRIES'(1);
-      end else if (group_advance[g]) begin
-        fetch_select[g] <= {fetch_select[g][GROUP_ENTRIES-2:0], fetch_select[g][GROUP_ENTRIES-1]};
+        fetch_select[b] <= BANK_ENTRIES'(1);
+      end else if (bank_advance[b]) begin
+        fetch_select[b] <= {fetch_select[b][BANK_ENTRIES-2:0], fetch_select[b][BANK_ENTRIES-1]};
       end
     end
   end
@@ -377,7 +382,7 @@ module jpf_recbuf
     logic [1:0] moved;
     logic [1:0] read_kept;
     logic [1:0] taken;
-    logic [3:0] advance;
+    logic [1:0] advance;
     position_t  fetch;
     logic [1:0] read_count;
     logic [1:0] prefetched;
@@ -387,35 +392,33 @@ module jpf_recbuf
   plan_t plan;
   logic  unread_none;
   logic  unread_one;
-  logic  unread_two;
 
   assign unread_none = unread == '0;
   assign unread_one = unread == position_t'(1);
-  assign unread_two = unread == position_t'(2);
 
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       plans[c].kept = prefetched - 2'(c);
-      if (2'd3 - plans[c].kept < read_count) begin
-        plans[c].moved = 2'd3 - plans[c].kept;
+      if (plans[c].kept == 2'd2) begin
+        plans[c].moved = 2'd0;
+      end else if (plans[c].kept == 2'd1 && read_count != 2'd0) begin
+        plans[c].moved = 2'd1;
       end else begin
         plans[c].moved = read_count;
       end
       plans[c].read_kept = read_count - plans[c].moved;
-      if (unread_none) begin
+      if (plans[c].read_kept == 2'd2) begin
         plans[c].taken = 2'd0;
-      end else if (unread_one && plans[c].read_kept != 2'd3) begin
-        plans[c].taken = 2'd1;
-      end else if (unread_two && plans[c].read_kept == 2'd0) begin
-        plans[c].taken = 2'd2;
+      end else if (plans[c].read_kept == 2'd1 || unread_one) begin
+        plans[c].taken = unread_none ? 2'd0 : 2'd1;
       end else begin
-        plans[c].taken = 2'd3 - plans[c].read_kept;
+        plans[c].taken = unread_none ? 2'd0 : 2'd2;
       end
 
-      // A group moves when the fetch position passes one of its entries.
-      for (int g = 0; g < 4; g++) begin
-        plans[c].advance[g] = 2'(2'(g) - fetch[1:0]) < plans[c].taken;
-      end
+      // The even bank moves when the fetch position passes an even one, the
+      // odd bank when it passes an odd one.
+      plans[c].advance[0] = plans[c].taken == 2'd2 || (plans[c].taken == 2'd1 && !fetch[0]);
+      plans[c].advance[1] = plans[c].taken == 2'd2 || (plans[c].taken == 2'd1 && fetch[0]);
       plans[c].fetch = fetch + position_t'(plans[c].taken);
       plans[c].read_count = plans[c].read_kept + plans[c].taken;
       plans[c].prefetched = plans[c].kept + plans[c].moved;
@@ -426,7 +429,7 @@ module jpf_recbuf
     moved = plan.moved;
     read_kept = plan.read_kept;
     taken = plan.taken;
-    group_advance = plan.advance;
+    bank_advance = plan.advance;
   end
 
   always_ff @(posedge clock) begin
@@ -442,34 +445,37 @@ module jpf_recbuf
   end
 
   always_ff @(posedge clock) begin
-    for (int i = 0; i < 3; i++) begin
-      if (2'(i) < read_kept) begin
-        read_span[i] <= read_span[(i + int'(moved)) % 3];
-        read_match[i] <= read_match[(i + int'(moved)) % 3];
-      end else begin
-        read_span[i] <= fetch_span[(i + 3 - int'(read_kept)) % 3];
-        read_match[i] <= fetch_verdict[(i + 3 - int'(read_kept)) % 3];
-      end
+    if (read_kept == 2'd0) begin
+      read_span[0] <= fetch_span[0];
+      read_match[0] <= fetch_verdict[0];
+      read_span[1] <= fetch_span[1];
+      read_match[1] <= fetch_verdict[1];
+    end else if (read_kept == 2'd1) begin
+      read_span[0] <= moved == 2'd0 ? read_span[0] : read_span[1];
+      read_match[0] <= moved == 2'd0 ? read_match[0] : read_match[1];
+      read_span[1] <= fetch_span[0];
+      read_match[1] <= fetch_verdict[0];
     end
   end
 
   always_ff @(posedge clock) begin
-    for (int i = 0; i < 3; i++) begin
-      if (2'(i) < kept) begin
-        prefetch_span[i] <= prefetch_span[(i + int'(consume)) % 3];
-        prefetch_match[i] <= prefetch_match[(i + int'(consume)) % 3];
-      end else begin
-        prefetch_span[i] <= read_span[(i + 3 - int'(kept)) % 3];
-        prefetch_match[i] <= read_match[(i + 3 - int'(kept)) % 3];
-      end
+    if (kept == 2'd0) begin
+      prefetch_span[0] <= read_span[0];
+      prefetch_match[0] <= read_match[0];
+      prefetch_span[1] <= read_span[1];
+      prefetch_match[1] <= read_match[1];
+    end else if (kept == 2'd1) begin
+      prefetch_span[0] <= consume == 2'd0 ? prefetch_span[0] : prefetch_span[1];
+      prefetch_match[0] <= consume == 2'd0 ? prefetch_match[0] : prefetch_match[1];
+      prefetch_span[1] <= read_span[0];
+      prefetch_match[1] <= read_match[0];
     end
   end
 
   assign head_ready[0] = prefetched != 2'd0;
-  assign head_ready[1] = prefetched > 2'd1;
-  assign head_ready[2] = prefetched == 2'd3;
+  assign head_ready[1] = prefetched == 2'd2;
 
-  for (genvar k = 0; k < 3; k++) begin : head_entry
+  for (genvar k = 0; k < 2; k++) begin : head_entry
     assign head_start[k] = prefetch_span[k][31:16];
     assign head_end[k] = prefetch_span[k][15:0];
     assign head_match[k] = prefetch_match[k];
@@ -504,7 +510,7 @@ module jpf_recbuf
   end
 
   // Status flags, registered. The next first status position is compared
-  // with head to head + 5 both with and without a status issue, and consume
+  // with head to head + 3 both with and without a status issue, and consume
   // and status_issue from jpf_pack choose among the results only at the end,
   // because both arrive late. Next cycle's head is head + consume, so the
   // flags match a compare with the new head exactly.
@@ -512,17 +518,19 @@ module jpf_recbuf
   logic       push_first_issued;
   logic       pending_held;
   logic       pending_issued;
-  logic [5:0] at_held;
-  logic [5:0] at_issued;
-  logic [2:0] held;
-  logic [2:0] issued;
+  logic [3:0] at_held;
+  logic [3:0] at_issued;
+  logic       first_held;
+  logic       second_held;
+  logic       first_issued;
+  logic       second_issued;
 
   assign push_first_held = status_push == 2'd2 || (status_push == 2'd1 && status_count == 2'd0);
   assign push_first_issued = status_push == 2'd2 || (status_push == 2'd1 && status_count == 2'd1);
   assign pending_held = status_count + status_push != 2'd0;
   assign pending_issued = status_count + status_push != 2'd1;
 
-  for (genvar k = 0; k < 6; k++) begin : status_compare
+  for (genvar k = 0; k < 4; k++) begin : status_compare
     position_t head_ahead;
     logic      push_here;
 
@@ -532,20 +540,18 @@ module jpf_recbuf
     assign at_issued[k] = push_first_issued ? push_here : status_position[1] == head_ahead;
   end
 
-  for (genvar k = 0; k < 3; k++) begin : status_flag
-    assign held[k] = pending_held && at_held[3'(consume) + 3'(k)];
-    assign issued[k] = pending_issued && at_issued[3'(consume) + 3'(k)];
-  end
+  assign first_held = pending_held && at_held[consume];
+  assign second_held = pending_held && at_held[consume + 2'd1];
+  assign first_issued = pending_issued && at_issued[consume];
+  assign second_issued = pending_issued && at_issued[consume + 2'd1];
 
   always_ff @(posedge clock) begin
     if (reset) begin
       status_first <= 1'b0;
       status_second <= 1'b0;
-      status_third <= 1'b0;
     end else begin
-      status_first <= status_issue ? issued[0] : held[0];
-      status_second <= status_issue ? issued[1] : held[1];
-      status_third <= status_issue ? issued[2] : held[2];
+      status_first <= status_issue ? first_issued : first_held;
+      status_second <= status_issue ? second_issued : second_held;
     end
   end
 
@@ -608,72 +614,37 @@ module jpf_recbuf
   end
 
   // Buffer writes. Every chunk is captured into the write stage of its two
-  // banks and written in the first later cycle in which jpf_pack does not
-  // read its column. The next chunk of the column can be captured four
-  // cycles after it, so a chunk that has been passed over three times blocks
-  // its column's read in the fourth cycle, which jpf_pack sees a cycle ahead.
-  // Writes may go out of order, and committed counts the chunks up to the
-  // first one still staged.
+  // banks and written in the next cycle. When jpf_pack reads that pair in that
+  // cycle, the read goes first and the write follows a cycle later. The reader
+  // never reads one pair two cycles running, so the retry always goes, and the
+  // next chunk of the column comes four chunks later.
   logic [3:0] stage_capture;
-  logic [3:0] stage_pending;
-  logic [1:0] stage_age [4];
+  logic [3:0] stage_fresh;
+  logic [3:0] stage_retry;
   logic [3:0] stage_goes;
-  logic [3:0] stage_left;
   logic [3:0] column_reads;
-  logic [3:0] written_in_order;
-  logic [2:0] committed_step;
-  logic [10:0] in_flight;
 
   for (genvar c = 0; c < 4; c++) begin : column
     assign stage_capture[c] = chunk_arrives && received[1:0] == 2'(c);
-    assign column_reads[c] = read_valid[c];
-    assign stage_goes[c] = stage_pending[c] && !column_reads[c];
-    assign stage_left[c] = stage_pending[c] && column_reads[c];
-    assign read_blocked[c] = stage_left[c] && stage_age[c] == 2'd2;
-
-    always_ff @(posedge clock) begin
-      if (reset) begin
-        stage_pending[c] <= 1'b0;
-        stage_age[c] <= 2'd0;
-      end else if (stage_capture[c]) begin
-        stage_pending[c] <= 1'b1;
-        stage_age[c] <= 2'd0;
-      end else if (stage_goes[c]) begin
-        stage_pending[c] <= 1'b0;
-      end else if (stage_pending[c]) begin
-        stage_age[c] <= stage_age[c] + 2'd1;
-      end
-    end
-  end
-
-  always_comb begin
-    in_flight = received - committed;
-    for (int i = 0; i < 4; i++) begin
-      written_in_order[i] = 11'(i) < in_flight && !stage_left[2'(committed[1:0] + 2'(i))];
-    end
-    if (!written_in_order[0]) begin
-      committed_step = 3'd0;
-    end else if (!written_in_order[1]) begin
-      committed_step = 3'd1;
-    end else if (!written_in_order[2]) begin
-      committed_step = 3'd2;
-    end else if (!written_in_order[3]) begin
-      committed_step = 3'd3;
-    end else begin
-      committed_step = 3'd4;
-    end
+    assign column_reads[c] = read_valid && read_half == 1'(c / 2);
+    assign stage_goes[c] = stage_retry[c] || (stage_fresh[c] && !column_reads[c]);
   end
 
   always_ff @(posedge clock) begin
     if (reset) begin
+      stage_fresh <= '0;
+      stage_retry <= '0;
       committed <= '0;
     end else begin
-      committed <= committed + 11'(committed_step);
+      stage_fresh <= stage_capture;
+      stage_retry <= stage_fresh & column_reads;
+      committed <= committed + 11'(stage_goes[0]) + 11'(stage_goes[1]) + 11'(stage_goes[2]) + 11'(stage_goes[3]);
     end
   end
 
   // Banks
   logic [127:0] bank_read_data [8];
+  logic         read_half_returning;
 
   for (genvar k = 0; k < 8; k++) begin : bank
     localparam int COLUMN = k / 2;
@@ -686,12 +657,18 @@ module jpf_recbuf
       .capture_data    (group.chunk_data[128*(k%2) +: 128]),
       .write           (stage_goes[COLUMN]),
       .read            (column_reads[COLUMN]),
-      .read_address    (read_row[COLUMN]),
+      .read_address    (read_row),
       .read_data       (bank_read_data[k])
     );
-
-    assign read_data[128*k +: 128] = bank_read_data[k];
   end
+
+  always_ff @(posedge clock) begin
+    read_half_returning <= read_half;
+  end
+
+  assign read_data = read_half_returning
+    ? {bank_read_data[7], bank_read_data[6], bank_read_data[5], bank_read_data[4]}
+    : {bank_read_data[3], bank_read_data[2], bank_read_data[1], bank_read_data[0]};
 
   // Checks
   int ends_in_group;
@@ -705,14 +682,15 @@ module jpf_recbuf
 
   always_ff @(posedge clock) begin
     if (!reset) begin
-      // A staged chunk is written before the next chunk of its column is
-      // captured, its last cycle is never read, and jpf_pack counts every
-      // staged chunk as unwritten, so no read uses a row before its write.
-      assert ((stage_capture & stage_left) == '0);
+      assert ((stage_retry & column_reads) == '0);
+      assert ((stage_capture & (stage_fresh | stage_retry)) == '0);
+      // A staged chunk is always one of the two that jpf_pack still counts as
+      // unwritten, and writes go in chunk order, so no read uses a row before
+      // its write has gone in.
+      assert (11'(received - committed) <= 11'd2);
       for (int c = 0; c < 4; c++) begin
-        assert (!(stage_pending[c] && stage_age[c] == 2'd3 && column_reads[c]));
+        assert (!((stage_fresh[c] || stage_retry[c]) && 2'(2'(c) - committed[1:0]) > 2'd1));
       end
-      assert (11'(received - committed) <= 11'd4);
       assert (!(chunk_arrives && group.chunk_index != received[9:0]));
       assert (waiting <= position_t'(QUEUE));
       assert (!(group.valid && ends_in_group > ENDS_PER_GROUP));
@@ -720,10 +698,9 @@ module jpf_recbuf
       assert (judged <= waiting);
       assert (judged <= position_t'(tail_before - head));
       assert (fetch - head == position_t'(prefetched) + position_t'(read_count));
-      for (int g = 0; g < 4; g++) begin
-        assert (fetch_select[g][6'(position_t'(fetch + position_t'(2'(2'(g) - fetch[1:0]))) >> 2)]);
-      end
-      assert (!(consume > 2'(head_ready[0]) + 2'(head_ready[1]) + 2'(head_ready[2])));
+      assert (fetch_select[1][fetch[INDEX_BITS:1]]);
+      assert (fetch_select[0][fetch[0] ? fetch_second[INDEX_BITS:1] : fetch[INDEX_BITS:1]]);
+      assert (!(consume > 2'(head_ready[0]) + 2'(head_ready[1])));
       assert (!(status_count == 2'd2 && status_push != 2'd0 && !status_issue));
     end
   end
