@@ -260,3 +260,21 @@ give the figure.
      - 1,199 tracks after five passes, 671 after ten, 325 after fifteen, 641 after twenty
      - -
      - -
+   * - Sixth pass: bank 1 in the corner, one clock buffer per queue row (``10_sixth_pass.rst``)
+     - ``70b185d``, RTL ``0fc4bb3``
+     - ``make signoff`` from a clone, in the repair after global routing at the time of the record
+     - -3.1 at placement (from -264.0), -0.3 after the tree stage's hold repair
+     - -0.009 at placement, -0.0003 after the tree stage
+     - +4.6 ps after 4,357 hold buffers, repair ended
+     - none after 29 passes (1,118 after five, 191 after ten, 53 after fifteen, 11 after twenty)
+     - -
+     - -
+   * - Three-read packer, RTL ``9491733`` (``10_sixth_pass.rst``)
+     - ``806bd81``
+     - synthesis to detailed placement, repair stopped; CI's floorplan check failed on utilization, reverted
+     - -231.5 while repairing (from -437.6)
+     - -165.4 while repairing
+     - not read
+     - -
+     - -
+     - 25,167 of scan netlist cells, 53.7% by the specification

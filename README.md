@@ -14,22 +14,23 @@ outline fixed at 50% utilization, and has since changed only with a reason
 from a report or a failing run. The third pass (`runs/07_third_full_pass.rst`)
 took it from a clean checkout to a routed database and a GDS with detailed
 routing held to two iterations, and its whole sign-off run is still the latest
-one on a layout. The fourth pass (`runs/08_fourth_pass.rst`) took the same
-netlist through new constraints, setup repair, a balanced clock tree and scan
-chains reordered by clock leaf, to a clean tree stage (setup and hold met on
-placement parasitics), but global routing still overflows beside the east
-record-buffer group, so it has no routed layout. The fifth pass
-(`runs/09_fifth_pass.rst`) ran `make signoff` from a clone on the RTL as
-merged after the freeze, with the record buffer's descriptor queue placed as
-two arrays and the slow clock leaves split. Its global route fell to 325
-tracks of overflow after fifteen passes and rose to 641 by the twentieth, so
-it does not converge yet and has no detailed route. `signoff/pending`
-lists each miss.
+one on a layout. The fourth and fifth passes (`runs/08_fourth_pass.rst`,
+`runs/09_fifth_pass.rst`) brought setup, hold and the clock tree into line at
+the tree stage, but their global routes did not converge. The sixth pass
+(`runs/10_sixth_pass.rst`) moved the descriptor queue's bank 1 out of the
+band between the macro rows and gave each queue row one clock buffer. Its
+clock tree meets the skew target, and its global route is the first to end
+without overflow, after 29 passes. Its repair after global routing and its
+detailed route had not ended when this commit was made, so it has no routed
+figure yet. A packer with three chunk reads a cycle, which closes the
+backlog rate case in the bench, was merged and then reverted in this round,
+because its netlist fills 53.7% of the fixed outline against 50% (branch
+`packer3`, see the open items). `signoff/pending` lists each miss.
 
 The final revision (array-index steps) exists as a specification, a model,
 vectors, and RTL and bench patches in `eco/` that pass the function checks
 but for the base's listed backlog case. It has not been through the flow past
-global placement.
+placement.
 
 ## Targets
 
@@ -40,7 +41,9 @@ SRAMs' typical-only Liberty are estimates. "Third pass" is the layout of
 through the flow of commits `a63c0ab` (placement) and `6b07268` (clock
 trees and global routing). "Fifth pass" is the second try of
 `runs/09_fifth_pass.rst`: `make signoff` from a clone of `d95f2a3`, with the
-clock hook of `8f24184`, on the RTL of `0fc4bb3`.
+clock hook of `8f24184`, on the RTL of `0fc4bb3`. "Sixth pass" is
+`runs/10_sixth_pass.rst`: `make signoff` from a clone of `70b185d` on the
+same RTL.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -49,12 +52,12 @@ clock hook of `8f24184`, on the RTL of `0fc4bb3`.
 | Backlog rate cases | at least 999 | 1000 (half-filled chunks) and 945 (one short record a chunk), each over the rounds after its backlog settles | same run | open; see the open items |
 | Bench, coverage, mutants | every run passes; 90% of lines and branches; 85% of 30 and 70% of 20 | 15 of 16 bench items, the rate run failing on the backlog case; coverage and mutants cannot run while it fails. On a copy of `d2fa41f` whose rate run only prints that figure they read 100% of lines and of branches, and 100% and 95% (19 of 20) | same run | open |
 | Cells | 170,000 planned (sign-off's `cells`, from the first synthesis) | 155,339 after synthesis of `80c1d2c`, `NUM_PREDICATES` = 12; size check passed (155,323 as it counts) | third pass, `6932ba5` | met |
-| Setup at placement, `core_clk` (SS) | WNS no worse than -47 ps | -6.7 ps (TNS -55.9 ps) after detailed placement and setup repair, from -153.4 ps before repair | fifth pass | met |
-| Setup at placement, `host_clk` (SS) | WNS no worse than -62 ps | no failing endpoint | same run | met |
-| Clock skew after the tree (SS, propagated, placement parasitics) | about 60 ps for `core_clk`, 40 ps for `host_clk` | `core_clk` registers 499 to 602 ps (103 ps), gated registers 535 to 614 ps, SRAMs 482 to 530 ps, ahead of them by design; `host_clk` 169 to 188 ps (19 ps) | fifth pass, `flow/clock_report.tcl` | `host_clk` met, `core_clk` open (the fourth pass had 62 ps before the slow leaves were split) |
-| Clock slew after the tree (SS, placement parasitics) | sign-off's 60 ps at TT | at most 58.2 ps at SS on every register and SRAM clock pin, after 56 leaf buffers | fifth pass | met at this stage |
-| Hold after the tree stage (SS and FF, placement parasitics) | no endpoint, no bound hit | 0 endpoints (+4.6 ps) after 3,724 hold buffers, repair ended on its own; setup then -207 ps on 72 endpoints | fifth pass | hold met at this stage, setup open |
-| Global routing | no overflow | 1,199 tracks after five of 30 passes, 671 after ten, 325 after fifteen, 641 after twenty, in and around the descriptor queue's bank 1 (the fourth pass: 2,488, 701, then 830) | fifth pass | open |
+| Setup at placement, `core_clk` (SS) | WNS no worse than -47 ps | -3.1 ps (TNS -9.1 ps) after detailed placement and setup repair, from -264.0 ps before repair | sixth pass | met |
+| Setup at placement, `host_clk` (SS) | WNS no worse than -62 ps | no failing endpoint (not read separately in the sixth pass, whose worst endpoint is on `core_clk` at -3.1 ps) | fifth pass | met |
+| Clock skew after the tree (SS, propagated, placement parasitics) | about 60 ps for `core_clk`, 40 ps for `host_clk` | `core_clk` registers 540 to 594 ps (53.5 ps), gated registers 552 to 593 ps, SRAMs 521 to 572 ps, ahead of them by design; `host_clk` 138 to 152 ps (14.0 ps) | sixth pass, `flow/clock_report.tcl` | met at this stage (the fifth pass had 103 ps) |
+| Clock slew after the tree (SS, placement parasitics) | sign-off's 60 ps at TT | at most 51.8 ps at SS on every register and SRAM clock pin, after 7 leaf buffers were copied | sixth pass | met at this stage |
+| Hold after the tree stage (SS and FF, placement parasitics) | no endpoint, no bound hit | 0 endpoints (+4.6 ps) after 4,357 hold buffers, repair ended on its own; setup then -0.3 ps on one endpoint | sixth pass | met at this stage |
+| Global routing | no overflow | none after 29 of 30 passes (1,118 after five, 191 after ten, 53 after fifteen, 11 after twenty, 3 after 25); the fifth pass did not converge | sixth pass | met |
 | Utilization (specification's definition) | 50% | 50.1% on a 327.24 x 218.16 um core (sign-off's `utilisation_pct` 61.8%) | `make check-floorplan` on the third pass's `6_final.odb`, `6932ba5` | met, outline fixed at RTL freeze |
 | Die area (sign-off goal) | 73,765 to 73,766 um2 | 73,765.5 um2 (331.56 x 222.48 um) | third pass, `eac93c9` record | met |
 | Floorplan and scan rules (keep-out, pin sides, macro rows, 12 chains) | as specified | all held | same run | met |
@@ -83,7 +86,7 @@ The final revision's figures, from its own runs before it was merged
 | Cells | about 8% over the base | 164,700 after flow synthesis (+6.0%), 22,469 um2 of cells (+4.7%) | `562caec` | met |
 | Utilization in the base outline | about 54% | 52.4% at global placement, pins, macros and outline equal to the base's | `562caec` | met at global placement |
 | Setup into the A1 row registers | as the base | -271 ps at global placement before repair (the base +38 ps) | `562caec` | open |
-| Setup at placement, `core_clk` (SS) | WNS no worse than -47 ps, as the base | -160.0 ps (TNS -27.0 ns) after detailed placement and bounded repair, from -351.8 ps, worst at the A1 row registers (`u_automata.row`); 165,473 cells after synthesis | `make place VARIANT=final` from a clone of `62f7aa1` | open |
+| Setup at placement, `core_clk` (SS) | WNS no worse than -47 ps, as the base | -160.0 ps (TNS -27.0 ns) after detailed placement and bounded repair, from -351.8 ps, worst at the A1 row registers (`u_automata.row`); 165,473 cells after synthesis. This predates the three-read packer and the sixth pass's flow, and has not been run again | `make place VARIANT=final` from a clone of `62f7aa1` | open |
 
 ## Tools
 
@@ -110,7 +113,7 @@ Other targets: `make cases` regenerates the vectors; `make synth`,
 `make floorplan`, `make gpl`, `make place`, `make cts`, `make route` and
 `make final` run the flow stage by stage; `make eco` repairs the routed
 database and routes the changed nets again (`flow/eco.tcl`, not yet run to
-its end); `make own-checks` runs the project's own checks (scan shift,
+its end), and `make final` runs it ahead of fill; `make own-checks` runs the project's own checks (scan shift,
 four-state reset, SLVT share, verdict latency, pin and macro positions) and
 `make own-checks-detects` runs each on its planted fault; `make signoff`
 builds to GDS and runs the whole sign-off and the own checks, which takes
@@ -127,67 +130,45 @@ Closed: the specification and interface document of both revisions, the
 review table, the reference model and its vectors, the base RTL at
 `NUM_PREDICATES` = 12, the constraints by mode, the outline at 50%
 utilization, a flow that runs from a clean checkout through every stage, setup
-at placement, the clock tree's balance and hold at the tree stage, the
-hand-off views' scripts, and the project's own checks, each seen to fail on
-its planted fault.
+at placement, the clock tree's balance and skew, hold at the tree stage, a
+global route without overflow, the hand-off views' scripts, and the project's own checks, each
+seen to fail on its planted fault.
 
 Open, with the reasons in `signoff/pending` and the run records:
 
-- Global routing of the fifth pass overflowed by 1,199 tracks after five
-  passes, 671 after ten, 325 after fifteen and 641 after twenty, almost all in and around the
-  descriptor queue's bank 1, where the transition tables' outputs, the
-  automaton state and the scan-enable tree cross the array. It was still
-  running, not converging, when the record was written, so this commit has no
-  detailed route and no sign-off run on a new layout.
-- Global routing of the fourth pass overflowed beside the east record-buffer
-  group, so no detailed route was started. The record-buffer macros stand in
-  pairs with their pins facing one 9 um channel, 538 pins in each, and the
-  overflow sits in and beside those channels and over the macros, where only
-  M6 runs east to west. The scan order moves the overflow a lot: chains
-  stitched by location needed 17,420 hold buffers and left 3,084 tracks after
-  five passes, and chains reordered leaf by leaf needed 8,084 but doubled the
-  scan wiring and left 11,316. Chains reordered in windows of 64 flops came to 701 tracks after ten passes
-  and did not converge. Wider channels (16 um) and padding on the queue's
-  flops were tried and made it worse; `runs/08_fourth_pass.rst` gives each.
+- The sixth pass's global route ends without overflow after 29 passes. The
+  repair on global-route parasitics that follows it had not ended when this
+  commit was made (its slew and capacitance repair alone ran over 40 minutes,
+  single-threaded), so there is no detailed route, ECO, routed timing, DRC,
+  LVS or sign-off run of a new layout in this commit. What overflow was left
+  late in the global route sat in bank 0 of the descriptor queue and beside
+  the keep-out's west edge.
 - Every routed figure (slew, DRC, LVS, routing rules, routed setup and hold)
   is still the third pass's, on a layout with 44,670 router violations.
-- The flow's ECO stage (`make eco`) is written but has not run to its end:
-  on the third pass's layout its incremental global route did not finish,
-  behind that layout's overflow.
-- Clock slew: sign-off's bar is 60 ps at TT. The fifth pass's clock hook
-  splits each leaf net with a clock pin over 60 ps at SS, and after its tree
-  every register and SRAM clock pin reads at most 58.2 ps at SS on placement
-  parasitics. Routed clock slew has not been measured.
-- Clock skew: the split leaves arrive later than the rest of the register
-  tree, so `core_clk`'s ungated registers span 499 to 602 ps (103 ps) in the
-  fifth pass, against 62 ps in the fourth and a target of about 60 ps. The
-  balancing script delays whole gated branches and the register tree's root,
-  not single leaves, so it cannot close this. The larger skew is the likely
-  cause of the setup that hold repair gave up at the tree stage (-207 ps on
-  72 endpoints).
-- Setup and hold on the routed layout, at every corner and in both modes,
-  wait for a clean route. The fourth pass met both at the tree stage on
-  placement parasitics.
-- RTL changes since the freeze (the packer and record-buffer retiming,
-  commits `1d8e213`, `09747e4`, `607d01d`, `ce3b7a9`, `55d61ae`, and copies of
-  the key hash's chunk and of `gap_start` for each consumer, `e63ef4e`,
-  `61ca4fe`, `65666cf`) went through the flow for the first time in the fifth
-  pass, to the tree stage and global routing only.
-- The automaton A2 loop runs 895 ps on the placed die against the 754 ps
-  that the specification allows a loop. Setup repair brings the whole design
-  to -2.2 ps at placement, so the loop no longer limits the clock, but it is
-  over its own budget. A rework of the loop's operand choice made it slower on
-  the die and was reverted.
-- The backlog case's second half, a 212-chunk record and then 100 chunks of
-  one short record each, repeated, reads 945 chunks per kcycle once the
-  descriptor queue has filled. The bench runs it for 24 rounds and measures
-  the 8 after them. The packer ends at most two of these records a cycle,
-  and the egress FIFO's eight beats do not cover the cycles that the host
-  then waits (the specification, Sixteen record ends a beat). An egress FIFO
-  deep enough would need 32 entries, about 10,200 more flops and 58%
-  utilization in the fixed outline, so the fix is a packer with three chunk
-  reads a cycle, which is not built. While the rate run fails, sign-off's coverage and mutants checks cannot run, because both
-  need every run to pass.
+- The flow's ECO stage (`make eco`, `flow/eco.tcl`) has not yet run to its
+  end on any layout. `make signoff` calls it between detailed routing and
+  fill from `a7a3c2f` on, so the next whole run is its first.
+- The backlog case with one short record a chunk reads 945 chunks per kcycle
+  once the descriptor queue has filled (bench's rate run, 24 rounds and then
+  8 measured). The packer ends at most two of these records a cycle, and the
+  egress FIFO's eight beats do not cover the cycles that the host then waits
+  (specification, Sixteen record ends a beat). While the rate run fails,
+  sign-off's coverage and mutants checks cannot run, because both need every
+  run to pass. A packer with three chunk reads a cycle (branch `packer3`,
+  `39eaec7` and `680c32a`) reads 1000 on every rate case, and with it every
+  bench, coverage and mutant run of both revisions passed (100% of lines and
+  branches, 30 of 30 and 19 of 20 mutants). It was merged and reverted
+  (`09f5742`): its scan netlist fills 53.7% of the fixed outline by the
+  specification's measure against 50%, which fails the floorplan check in
+  CI, the base came to 169,130 cells against the 170,000 planned, and it
+  placed at -437.6 ps before repair and -231.5 ps when we stopped the repair
+  (`runs/10_sixth_pass.rst`). In trials outside the repository the case,
+  repeated without end, still settled at 993 with it. A packer that fits
+  the outline and the clock is still to be designed.
+- From `806bd81` the queue arrays' flops are released after global
+  placement, so repair may size them and legalization move them. The sixth
+  pass kept them fixed throughout, and no run has yet placed the released
+  arrays on the current RTL.
 - The final revision misses setup into its A1 row registers by 271 ps at
   global placement before repair, and has not been placed, routed or signed
   off. A stage of its own for the row composition would cost one cycle of
