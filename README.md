@@ -198,8 +198,9 @@ Open, with the reasons in `signoff/pending` and the run records:
   specification's budgets, so that the `sdc` check holds every port.
 - `make ci` took 35 minutes (2,103 s) from a clean clone of commit
   `c14b3f6` with an empty home, beside two flow runs on the same machine,
-  36 minutes (2,156 s) from `b9a3242`, and 36 minutes (2,156 s) from
-  `62f7aa1` beside the fifth pass, against 53 minutes for `6932ba5`.
+  36 minutes (2,156 s) from `b9a3242`, 36 minutes (2,156 s) from
+  `62f7aa1` beside the fifth pass, and 38 minutes (2,254 s) from `5d1e08d`
+  beside the sixth pass, against 53 minutes for `6932ba5`.
 
 ## Layout of the repository
 
