@@ -5,8 +5,21 @@
 # use the HB delay cells, as after the trees. The changed nets
 # are routed again incrementally, so that the guides stored for detailed
 # routing stay whole.
-global_route -start_incremental
+
+# Global route as routed
+# The segments and the database let the repair below restart without routing
+# again, which takes about two hours.
+write_global_route_segments $::env(RESULTS_DIR)/5_1_grt_route.segments
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt_route.odb
 estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+utl::info FLW 410 "hold endpoints [sta::endpoint_violation_count min], setup endpoints [sta::endpoint_violation_count max] on the global route before repair"
+set ::clock_report_file $::env(REPORTS_DIR)/clock_arrivals_global_route_before.txt
+source flow/clock_report.tcl
+
+# Repair
+global_route -start_incremental
 repair_design_helper
 repair_timing_helper -setup -repair_tns 10 -max_passes 10
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
