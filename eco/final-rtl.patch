@@ -1,6 +1,6 @@
 --- a/rtl/jpf_automata.sv
 +++ b/rtl/jpf_automata.sv
-@@ -3,9 +3,10 @@
+@@ -3,9 +3,11 @@
  // value will have) and a 32-level stack of outer tops. The event flags alone
  // decide which vector each event copies, so T and A1 work that out ahead and
  // A2 forms each result as one row lookup of a vector from the start of the
@@ -10,11 +10,12 @@
 +// cycle and a one-hot choice. A lookup, of a key or of an element's index,
 +// reads top as its event leaves it. Where that top is the lookup of an earlier
 +// slot, A1 registers the rows of the chain composed, up to four of them, so
-+// the loop holds a single lookup.
++// the loop holds a single lookup. The last slot's row is composed with its
++// source's row first, so that no chain takes more than two lookups in A1.
  module jpf_automata
    import jpf_pkg::*;
  #(
-@@ -39,6 +40,8 @@
+@@ -39,6 +41,8 @@
      logic      pop;
      logic      key;
      logic      value;
@@ -23,7 +24,7 @@
      logic      array_context;
      logic      record_end;
      end_kind_t end_kind;
-@@ -62,6 +65,8 @@
+@@ -62,6 +66,8 @@
            flags[0][k].pop <= group.slots[k].pop;
            flags[0][k].key <= group.slots[k].key;
            flags[0][k].value <= group.slots[k].value;
@@ -32,7 +33,7 @@
            flags[0][k].array_context <= group.slots[k].array_context;
            flags[0][k].record_end <= group.slots[k].record_end;
            flags[0][k].end_kind <= group.slots[k].end_kind;
-@@ -146,39 +151,51 @@
+@@ -146,39 +152,59 @@
      end
    end
  
@@ -45,6 +46,7 @@
 +  // T: the earlier slot, if any, whose lookup is in top as each slot's
 +  // lookup reads it. This runs the events of A1 below on the lookups alone.
 +  logic [SLOTS-1:0][SLOTS-1:0] source_early;
++  logic [SLOTS-3:0]            last_second_source_early;
  
    always_comb begin
 -    chained_early = '0;
@@ -111,10 +113,17 @@
 +                        | (popped & {SLOTS{array && pop}})
 +                        | (top_lookups[k] & {SLOTS{array && hold}});
 +      source_early[k] = top_lookups[k+1];
++    end
++
++    // The source of the last slot's source
++    last_second_source_early = '0;
++    for (int i = 0; i < SLOTS - 1; i++) begin
++      last_second_source_early = last_second_source_early
++                               | (source_early[i][SLOTS-3:0] & {(SLOTS-2){source_early[SLOTS-1][i]}});
      end
    end
  
-@@ -189,7 +206,7 @@
+@@ -189,7 +215,7 @@
    logic [2*SLOTS:0]   shift_select_level;
    logic               top_levels_level;
    logic               deep_levels_level;
@@ -123,7 +132,7 @@
  
    always_ff @(posedge clock) begin
      if (reset) begin
-@@ -202,7 +219,7 @@
+@@ -202,7 +228,7 @@
        shift_select_level <= '0;
        top_levels_level <= 1'b0;
        deep_levels_level <= 1'b0;
@@ -132,7 +141,7 @@
      end else begin
        pop_from_push <= pop_from_push_early;
        pop_from_stack <= pop_from_stack_early;
-@@ -212,24 +229,22 @@
+@@ -212,24 +238,25 @@
        top_levels_level <= |{level_flags[0].push, level_flags[1].push, level_flags[2].push, level_flags[3].push,
                              level_flags[0].pop, level_flags[1].pop, level_flags[2].pop, level_flags[3].pop};
        deep_levels_level <= shift != 4'sd0;
@@ -148,10 +157,12 @@
 -  logic [AUTOMATA-1:0][1:0] first_of_slot2;
 -  logic [AUTOMATA-1:0][2:0] first_of_slot3;
 +  // T: where the chain of each slot's composed row starts, one-hot over the
-+  // composed rows of the earlier slots and none. Each automaton has its own
-+  // copy, kept apart in synthesis, because one register steering all 192
-+  // bits of a row took most of the cycle in its buffer tree on the die.
-+  logic [AUTOMATA-1:0][SLOTS-1:0][SLOTS:0] compose_from;
++  // composed rows of the earlier slots and none, and for the last slot also
++  // where its source's chain starts. Each automaton has its own copy, kept
++  // apart in synthesis, because one register steering all 192 bits of a row
++  // took most of the cycle in its buffer tree on the die.
++  logic [AUTOMATA-1:0][SLOTS-1:1][SLOTS:0] compose_from;
++  logic [AUTOMATA-1:0][SLOTS-2:0]          last_compose_from;
  
    for (genvar q = 0; q < AUTOMATA; q++) begin : automaton
      (* keep *)
@@ -160,13 +171,14 @@
 -      first_of_slot3[q] <= {!chained_early[3][0] && !chained_early[3][1],
 -                            !chained_early[3][0] && chained_early[3][1],
 -                            chained_early[3][0]};
-+      for (int k = 0; k < SLOTS; k++) begin
++      for (int k = 1; k < SLOTS; k++) begin
 +        compose_from[q][k] <= {source_early[k] == '0, source_early[k]};
 +      end
++      last_compose_from[q] <= {last_second_source_early == '0, last_second_source_early};
      end
    end
  
-@@ -265,6 +280,7 @@
+@@ -265,6 +292,7 @@
        logic   push;
        logic   pop;
        logic   key;
@@ -174,7 +186,7 @@
        logic   array;
        logic   hold;
        atoms_t popped;
-@@ -274,6 +290,7 @@
+@@ -274,6 +302,7 @@
        push = early_flags[k].push;
        pop = early_flags[k].pop;
        key = early_flags[k].key;
@@ -182,7 +194,7 @@
        array = early_flags[k].array_context;
        hold = !start && !push && !pop;
  
-@@ -295,7 +312,9 @@
+@@ -295,7 +324,9 @@
                       | (popped & {ATOMS{pop}})
                       | (top_atoms[k] & {ATOMS{hold}});
  
@@ -193,7 +205,7 @@
                        | (following & {ATOMS{key && !array}})
                        | (popped & {ATOMS{array && pop}})
                        | (top_atoms[k] & {ATOMS{array && hold}});
-@@ -303,15 +322,15 @@
+@@ -303,15 +334,15 @@
        state_atoms_early[k] = key ? following : next_atoms[k];
      end
  
@@ -217,7 +229,7 @@
          end
        end
      end
-@@ -367,7 +386,7 @@
+@@ -367,7 +398,7 @@
    always_ff @(posedge clock) begin
      if (!reset) begin
        for (int k = 0; k < SLOTS; k++) begin
@@ -226,7 +238,7 @@
        end
      end
    end
-@@ -386,39 +405,36 @@
+@@ -386,43 +417,76 @@
      return result;
    endfunction
  
@@ -234,20 +246,53 @@
 -  // can be chained. Entry v of a composed row is the second row's entry at
 -  // the state that the first row gives from v, and a slot that is not
 -  // chained reads its own row at v itself.
--  logic [SLOTS-1:0][ROW_BITS-1:0] row;
++  // A1: transition rows, composed along each slot's chain. Entry v of a
++  // composed row is the slot's row at the state that its source's composed
++  // row gives from v, and a slot without a source reads its own row at v
++  // itself. Composed one after another, slot 3's chain took three lookups
++  // after the tables, which missed setup at placement. Slot 3 therefore
++  // composes its row with its source's row in parallel with the others, and
++  // applies that pair to the composed row of its source's source, which is
++  // ready after one lookup, so every chain takes two.
+   logic [SLOTS-1:0][ROW_BITS-1:0] row;
 -  state_vector_t [STATES-1:0]     start_of_slot2;
 -  state_vector_t [STATES-1:0]     start_of_slot3;
-+  // A1: transition rows, composed along each slot's chain. Entry v of a
-+  // composed row is the slot's row at the state that the earlier slot's
-+  // composed row gives from v, and a slot without a chain reads its own row
-+  // at v itself. The chains run through the four slots in order, so this is
-+  // up to three lookups after the tables.
-+  logic [SLOTS-1:0][ROW_BITS-1:0]           row;
-+  state_vector_t [SLOTS-1:0][STATES-1:0]    composed;
++  logic [SLOTS-1:0][ROW_BITS-1:0] composed;
++  logic [ROW_BITS-1:0]            last_pair;
  
    always_comb begin
--    for (int v = 0; v < STATES; v++) begin
--      for (int q = 0; q < AUTOMATA; q++) begin
++    composed[0] = rows[0];
++    for (int k = 1; k < SLOTS - 1; k++) begin
++      for (int v = 0; v < STATES; v++) begin
++        state_vector_t from;
++        state_vector_t after;
++        for (int q = 0; q < AUTOMATA; q++) begin
++          from[STATE_BITS*q +: STATE_BITS] = STATE_BITS'(v) & {STATE_BITS{compose_from[q][k][SLOTS]}};
++          for (int i = 0; i < k; i++) begin
++            from[STATE_BITS*q +: STATE_BITS] = from[STATE_BITS*q +: STATE_BITS]
++              | (composed[i][ROW_BITS/AUTOMATA*q + STATE_BITS*v +: STATE_BITS] & {STATE_BITS{compose_from[q][k][i]}});
++          end
++        end
++        after = lookup(rows[k], from);
++        for (int q = 0; q < AUTOMATA; q++) begin
++          composed[k][ROW_BITS/AUTOMATA*q + STATE_BITS*v +: STATE_BITS] = after[STATE_BITS*q +: STATE_BITS];
++        end
++      end
++    end
++
++    // Last slot
+     for (int v = 0; v < STATES; v++) begin
++      state_vector_t from;
++      state_vector_t after;
++      for (int q = 0; q < AUTOMATA; q++) begin
++        from[STATE_BITS*q +: STATE_BITS] = STATE_BITS'(v) & {STATE_BITS{compose_from[q][SLOTS-1][SLOTS]}};
++        for (int i = 0; i < SLOTS - 1; i++) begin
++          from[STATE_BITS*q +: STATE_BITS] = from[STATE_BITS*q +: STATE_BITS]
++            | (rows[i][ROW_BITS/AUTOMATA*q + STATE_BITS*v +: STATE_BITS] & {STATE_BITS{compose_from[q][SLOTS-1][i]}});
++        end
++      end
++      after = lookup(rows[SLOTS-1], from);
+       for (int q = 0; q < AUTOMATA; q++) begin
 -        start_of_slot2[v][STATE_BITS*q +: STATE_BITS] =
 -            (rows[0][ROW_BITS/AUTOMATA*q + STATE_BITS*v +: STATE_BITS] & {STATE_BITS{first_of_slot2[q][0]}})
 -          | (STATE_BITS'(v) & {STATE_BITS{first_of_slot2[q][1]}});
@@ -255,41 +300,45 @@
 -            (rows[0][ROW_BITS/AUTOMATA*q + STATE_BITS*v +: STATE_BITS] & {STATE_BITS{first_of_slot3[q][0]}})
 -          | (rows[1][ROW_BITS/AUTOMATA*q + STATE_BITS*v +: STATE_BITS] & {STATE_BITS{first_of_slot3[q][1]}})
 -          | (STATE_BITS'(v) & {STATE_BITS{first_of_slot3[q][2]}});
-+    for (int k = 0; k < SLOTS; k++) begin
-+      for (int v = 0; v < STATES; v++) begin
-+        state_vector_t from;
-+        for (int q = 0; q < AUTOMATA; q++) begin
-+          from[STATE_BITS*q +: STATE_BITS] = STATE_BITS'(v) & {STATE_BITS{compose_from[q][k][SLOTS]}};
-+          for (int i = 0; i < k; i++) begin
-+            from[STATE_BITS*q +: STATE_BITS] = from[STATE_BITS*q +: STATE_BITS]
-+              | (composed[i][v][STATE_BITS*q +: STATE_BITS] & {STATE_BITS{compose_from[q][k][i]}});
-+          end
-+        end
-+        composed[k][v] = lookup(rows[k], from);
++        last_pair[ROW_BITS/AUTOMATA*q + STATE_BITS*v +: STATE_BITS] = after[STATE_BITS*q +: STATE_BITS];
        end
      end
-   end
+-  end
  
-   always_ff @(posedge clock) begin
+-  always_ff @(posedge clock) begin
 -    row[0] <= rows[0];
 -    row[1] <= rows[1];
--    for (int v = 0; v < STATES; v++) begin
+     for (int v = 0; v < STATES; v++) begin
 -      state_vector_t after2;
 -      state_vector_t after3;
 -      after2 = lookup(rows[2], start_of_slot2[v]);
 -      after3 = lookup(rows[3], start_of_slot3[v]);
--      for (int q = 0; q < AUTOMATA; q++) begin
++      state_vector_t from;
++      state_vector_t after;
+       for (int q = 0; q < AUTOMATA; q++) begin
 -        row[2][ROW_BITS/AUTOMATA*q + STATE_BITS*v +: STATE_BITS] <= after2[STATE_BITS*q +: STATE_BITS];
 -        row[3][ROW_BITS/AUTOMATA*q + STATE_BITS*v +: STATE_BITS] <= after3[STATE_BITS*q +: STATE_BITS];
-+    for (int k = 0; k < SLOTS; k++) begin
-+      for (int v = 0; v < STATES; v++) begin
-+        for (int q = 0; q < AUTOMATA; q++) begin
-+          row[k][ROW_BITS/AUTOMATA*q + STATE_BITS*v +: STATE_BITS] <= composed[k][v][STATE_BITS*q +: STATE_BITS];
++        from[STATE_BITS*q +: STATE_BITS] = STATE_BITS'(v) & {STATE_BITS{last_compose_from[q][SLOTS-2]}};
++        for (int i = 0; i < SLOTS - 2; i++) begin
++          from[STATE_BITS*q +: STATE_BITS] = from[STATE_BITS*q +: STATE_BITS]
++            | (composed[i][ROW_BITS/AUTOMATA*q + STATE_BITS*v +: STATE_BITS] & {STATE_BITS{last_compose_from[q][i]}});
 +        end
++      end
++      after = lookup(last_pair, from);
++      for (int q = 0; q < AUTOMATA; q++) begin
++        composed[SLOTS-1][ROW_BITS/AUTOMATA*q + STATE_BITS*v +: STATE_BITS] = after[STATE_BITS*q +: STATE_BITS];
        end
      end
    end
-@@ -536,7 +552,8 @@
+ 
++  always_ff @(posedge clock) begin
++    row <= composed;
++  end
++
+   // A2: the loop. Every result is one lookup of an atom of the start of the
+   // cycle and a one-hot choice.
+   flags_t [SLOTS-1:0]             event_flags;
+@@ -536,7 +600,8 @@
      end else begin
        for (int k = 0; k < SLOTS; k++) begin
          slot_value[k] <= event_flags[k].value;
@@ -335,7 +384,7 @@
      // Tag compare, way 0 first
 --- a/rtl/jpf_events.sv
 +++ b/rtl/jpf_events.sv
-@@ -1003,6 +1003,69 @@
+@@ -1038,6 +1038,69 @@
      end
    end
  
@@ -405,7 +454,7 @@
    // A flush closes the open record as malformed, or as dropped once it is
    // dropped, in a slot of its own group, so that the verdict and the record
    // buffer see the end in stream order.
-@@ -1041,6 +1104,11 @@
+@@ -1076,6 +1139,11 @@
                                     && e1_data[7:0] != COMMAND_FLUSH);
      if (e1_is_data) begin
        group_frame.slots <= slots;
