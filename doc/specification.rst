@@ -1122,25 +1122,22 @@ still comes at edge 13.
   group, through a push or, after a pop, through the stack, where the base
   only chained a key two slots back. A1 therefore composes up to four rows in
   a chain (``"a":[[[`` is one), and the loop in A2 still applies one row to a
-  vector from the start of the cycle. The chain of four rows lies between the
-  transition tables' outputs and the A1 registers, three lookups where the
-  base has one, so this is the path that timing closure of the final must
-  watch. If it misses, the composition moves into a stage of its own, at the
-  cost of one of the three spare cycles of latency. After synthesis, with
-  ideal clocks and no wires at SS, the worst path into the A1 registers
-  starts at a transition table and has 127 ps of slack in the final against
-  304 ps in the base (OpenSTA on the flow's synthesized netlists of both,
-  ``report_checks`` to the ``u_automata.row`` registers). After global
-  placement, before any repair, with placement parasitics and ideal clocks,
-  the same check gives -271 ps in the final (``make VARIANT=final gpl``,
-  commit ``8a20cdc``) against +38 ps in the base (``make VARIANT=base gpl``,
-  commit ``05f1321``), whose design-wide worst slack at that point is
-  -1,627 ps against the final's -1,820 ps. The final's worst path runs from a
-  transition table through the three lookups of a chain. Repair may recover
-  part of it, but we expect the composition to need its own stage. That stage
-  adds one cycle to every verdict, 14 for a last chunk of four events, and
-  moves the bound of Rate and latency to ``13 + ceil(n/4)``, so the review's
-  20-event chunk would then take 18 cycles.
+  vector from the start of the cycle. Composed as a plain chain, the four rows
+  put three lookups between the transition tables' outputs and the A1
+  registers, where the base has one. The final's placement from a clone of
+  ``76b6e56`` missed by 139.9 ps after repair on that chain, with the last
+  row of slots 0 to 3 at +512.5, +194.7, +33.4 and -139.9 ps, about 170 ps a
+  lookup. The last slot therefore composes its row with its source's row
+  beside the other slots, and applies that pair to the row of its source's
+  source (slot 0 or 1), which is ready after one lookup. T registers that
+  second select for each automaton beside the first. No chain then takes
+  more than two lookups, and the latency stays at 13 cycles. After
+  synthesis, with ideal clocks and no wires at SS, the worst path into the
+  A1 registers has 124.5 ps of slack, against 77.6 ps with the plain chain
+  (OpenSTA on the flow's synthesized netlists, ``report_checks`` to the
+  ``u_automata.row`` registers). Fewer than two lookups would need a stage
+  of its own, which adds one cycle to every verdict, so that the review's
+  20-event chunk of Rate and latency would take 18 cycles.
 - ``jpf_automata`` hands every value and container of index mode to the
   accept check of ``jpf_predicates`` as it hands a key, with the state of its
   slot, which for them is ``next`` before the event.
@@ -1171,8 +1168,8 @@ Decisions
      - an empty array has no element 0
    * - Latency
      - unchanged, 13 cycles, for now
-     - composing four rows at A1 keeps the loop at one lookup; placement
-       timing may call for a stage of its own (see Pipeline)
+     - A1 composes the last slot's pair beside the other rows, so that it
+       takes at most two lookups and the loop one (see Pipeline)
 
 Building and checking the final
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
