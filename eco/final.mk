@@ -23,6 +23,9 @@ $(FINAL_COPY)/design.json: design.json $(FINAL_PATCHES) $(wildcard rtl/*.sv tb/*
 
 # The flow builds the final from the copy when VARIANT=final.
 ifeq ($(FLOW_VARIANT),final)
+# The final fills the base's outline to about 54% by the specification's
+# measure (Final revision), which the floorplan check holds it to.
+export UTILIZATION_TARGET = 54
 export VERILOG_FILES = $(addprefix $(FINAL_COPY)/,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
 synth: final-rtl
 endif

@@ -81,12 +81,11 @@ The final revision's figures, from its own runs before it was merged
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Function checks | as the base | bench 16 of 16 before the backlog case was lengthened, 100% of 2,019 lines and 671 branches, mutants 30 of 30 and 19 of 20; on `c5b8102` the lengthened backlog case fails as on the base | `make final-function`, `562caec` and `c5b8102` | open with the base's row |
+| Function checks | as the base | bench 16 of 16 before the backlog case was lengthened, 100% of 2,019 lines and 671 branches, mutants 30 of 30 and 19 of 20; on `c5b8102` and `b30e7c6` the lengthened backlog case fails as on the base, 15 of 16 | `make final-function`, `562caec`, `c5b8102` and `b30e7c6` | open with the base's row |
 | Rate with index steps, latency | 1000 chunks per kcycle; 13 and 17 cycles | 1000 on every array-index rate case; 13 and 17 cycles | same runs | met |
-| Cells | about 8% over the base | 164,700 after flow synthesis (+6.0%), 22,469 um2 of cells (+4.7%) | `562caec` | met |
-| Utilization in the base outline | about 54% | 52.4% at global placement, pins, macros and outline equal to the base's | `562caec` | met at global placement |
-| Setup into the A1 row registers | as the base | -271 ps at global placement before repair (the base +38 ps) | `562caec` | open |
-| Setup at placement, `core_clk` (SS) | WNS no worse than -47 ps, as the base | -160.0 ps (TNS -27.0 ns) after detailed placement and bounded repair, from -351.8 ps, worst at the A1 row registers (`u_automata.row`); 165,473 cells after synthesis. This predates the three-read packer and the sixth pass's flow, and has not been run again | `make place VARIANT=final` from a clone of `62f7aa1` | open |
+| Cells | about 8% over the base | 168,095 after flow synthesis, 8.2% over the base's 155,339 | `make place VARIANT=final` from a clone of `adda468` | met |
+| Utilization in the base outline | about 54% | 53.2% by the specification's measure at global placement (sign-off's count 63.8%); pins, macros and outline equal to the base's | `make check-floorplan check-positions VARIANT=final` on that run | met at global placement |
+| Setup at placement, `core_clk` (SS) | WNS no worse than -47 ps, as the base | -45.0 ps (TNS -5.7 ns) after detailed placement and bounded repair, from -297.3 ps before repair, worst at the record buffer's `read_span`; the A1 row registers, which missed by 139.9 ps on the three-lookup chain (`76b6e56`), are no longer the worst | same run | met |
 
 ## Tools
 
@@ -167,12 +166,12 @@ Open, with the reasons in `signoff/pending` and the run records:
   the outline and the clock is still to be designed.
 - From `806bd81` the queue arrays' flops are released after global
   placement, so repair may size them and legalization move them. The sixth
-  pass kept them fixed throughout, and no run has yet placed the released
-  arrays on the current RTL.
-- The final revision misses setup into its A1 row registers by 271 ps at
-  global placement before repair, and has not been placed, routed or signed
-  off. A stage of its own for the row composition would cost one cycle of
-  latency.
+  pass kept them fixed throughout. The final revision's placement from
+  `adda468` released them and placed without a legalization error, but no
+  base run has yet done so.
+- The final revision places within the base's target since its last slot's
+  row composition was split (`b30e7c6`), but it has not been taken past
+  placement, so it has no tree, route or sign-off run.
 - Timing-driven global placement is off. `scan_en` now has a buffer tree,
   but the stock script removes every other buffer first, and its repair then
   stalls on the restored wide nets. Setup repair after detailed placement
