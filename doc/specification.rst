@@ -616,6 +616,16 @@ record buffer in an earlier pass. The port budgets follow the built trees
 (see the constraints), so the insertion delay itself is not a budget. The
 figures of each pass are in its run record.
 
+The router keeps the nets between tree buffers on M4 to M7, as the platform
+sets them, and routes the nets that reach a register, gate or SRAM clock pin
+on every signal layer. Where it can take short paths, the clock wires come
+within 1 ps a net of the M5 estimate on average. The passes that remove the
+last overflow, however, take some clock nets round the congested band west
+of and below bank 0, and on the seventh pass's global route the registers
+spread over 126 ps instead of 54 ps. Hold is repaired again after global
+routing for that reason. Routing every clock net on every layer made the
+spread wider still, so the platform's range stays.
+
 Crossing
 ^^^^^^^^
 

@@ -278,3 +278,30 @@ give the figure.
      - -
      - -
      - 25,167 of scan netlist cells, 53.7% by the specification
+   * - Seventh pass: the global route's own timing (``11_seventh_pass.rst``)
+     - hook ``4bec7c9`` on the sixth pass's tree database, RTL ``0fc4bb3``
+     - global routing and its repair, from a clone
+     - -758.2 on the global route before repair; -53.4 after slew and bounded setup repair
+     - -7.0 after that repair (endpoint sum)
+     - -166.0 ps on 5,869 endpoints before repair; hold repair running at the time of the record
+     - none after 29 passes, as the sixth pass
+     - -
+     - -
+   * - Seventh pass, clock nets on every layer (``11_seventh_pass.rst``)
+     - as above, with ``set_routing_layers -clock M2-M7``, not committed
+     - global routing, stopped before repair
+     - -714.2 on the global route before repair
+     - -
+     - -187.2 ps on 6,756 endpoints before repair
+     - none after 22 passes
+     - -
+     - -
+   * - Final revision, two-lookup rows (``specification, Final revision``)
+     - ``adda468`` (placement), ``3c56042`` (tree stage), RTL patch ``b30e7c6``
+     - ``make place cts VARIANT=final`` from a clone, then global routing
+     - -45.0 at placement (from -297.3), -39.2 after the tree stage's hold repair
+     - -5.7 at placement
+     - +3.8 ps after 4,415 hold buffers, repair ended
+     - running at the time of the record
+     - -
+     - 53.2% by the specification

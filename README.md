@@ -43,7 +43,8 @@ trees and global routing). "Fifth pass" is the second try of
 `runs/09_fifth_pass.rst`: `make signoff` from a clone of `d95f2a3`, with the
 clock hook of `8f24184`, on the RTL of `0fc4bb3`. "Sixth pass" is
 `runs/10_sixth_pass.rst`: `make signoff` from a clone of `70b185d` on the
-same RTL.
+same RTL. "Seventh pass" is `runs/11_seventh_pass.rst`: the global-route
+stage again on the sixth pass's tree database, with the hook of `4bec7c9`.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -58,6 +59,7 @@ same RTL.
 | Clock slew after the tree (SS, placement parasitics) | sign-off's 60 ps at TT | at most 51.8 ps at SS on every register and SRAM clock pin, after 7 leaf buffers were copied | sixth pass | met at this stage |
 | Hold after the tree stage (SS and FF, placement parasitics) | no endpoint, no bound hit | 0 endpoints (+4.6 ps) after 4,357 hold buffers, repair ended on its own; setup then -0.3 ps on one endpoint | sixth pass | met at this stage |
 | Global routing | no overflow | none after 29 of 30 passes (1,118 after five, 191 after ten, 53 after fifteen, 11 after twenty, 3 after 25); the fifth pass did not converge | sixth pass | met |
+| Timing on the global route (SS) | setup and hold nearly met before detailed routing | before repair setup -758.2 ps, hold -166.0 ps on 5,869 endpoints, registers spread over 126 ps; after slew and bounded setup repair setup -53.4 ps on 496 endpoints; hold repair on the route still running at this commit | seventh pass | open |
 | Utilization (specification's definition) | 50% | 50.1% on a 327.24 x 218.16 um core (sign-off's `utilisation_pct` 61.8%) | `make check-floorplan` on the third pass's `6_final.odb`, `6932ba5` | met, outline fixed at RTL freeze |
 | Die area (sign-off goal) | 73,765 to 73,766 um2 | 73,765.5 um2 (331.56 x 222.48 um) | third pass, `eac93c9` record | met |
 | Floorplan and scan rules (keep-out, pin sides, macro rows, 12 chains) | as specified | all held | same run | met |
@@ -135,13 +137,17 @@ seen to fail on its planted fault.
 
 Open, with the reasons in `signoff/pending` and the run records:
 
-- The sixth pass's global route ends without overflow after 29 passes. The
-  repair on global-route parasitics that follows it had not ended when this
-  commit was made (its slew and capacitance repair alone ran over 40 minutes,
-  single-threaded), so there is no detailed route, ECO, routed timing, DRC,
-  LVS or sign-off run of a new layout in this commit. What overflow was left
-  late in the global route sat in bank 0 of the descriptor queue and beside
-  the keep-out's west edge.
+- The global route ends without overflow after 29 passes, but those passes
+  take some clock nets round the congested band west of and below bank 0.
+  On the seventh pass's route, before repair, the registers spread over
+  126 ps against 54 ps at the tree stage, setup read -758 ps and hold
+  -166 ps on 5,869 endpoints. Slew and bounded setup repair there brought
+  setup to -53.4 ps in 95 minutes, and hold repair follows
+  (`runs/11_seventh_pass.rst`). Hold repair was still running when this commit was made, and the previous try at it (sixth pass) had brought hold from -252 ns of TNS to -1.7 ns in about an hour, with one endpoint in predicate 8's constant tree held at -64 ps. The fix at the cause is less
+  congestion around bank 0, which means changing the floorplan or the
+  placement density there, and no run has tried it yet. There is no
+  detailed route, ECO, routed timing, DRC, LVS or sign-off run of a new
+  layout in this commit.
 - Every routed figure (slew, DRC, LVS, routing rules, routed setup and hold)
   is still the third pass's, on a layout with 44,670 router violations.
 - The flow's ECO stage (`make eco`, `flow/eco.tcl`) has not yet run to its
@@ -198,8 +204,10 @@ Open, with the reasons in `signoff/pending` and the run records:
 - `make ci` took 35 minutes (2,103 s) from a clean clone of commit
   `c14b3f6` with an empty home, beside two flow runs on the same machine,
   36 minutes (2,156 s) from `b9a3242`, 36 minutes (2,156 s) from
-  `62f7aa1` beside the fifth pass, and 38 minutes (2,254 s) from `5d1e08d`
-  beside the sixth pass, against 53 minutes for `6932ba5`.
+  `62f7aa1` beside the fifth pass, 38 minutes (2,254 s) from `5d1e08d`
+  beside the sixth pass, and 32 minutes (1,943 s) from `3c56042` beside the
+  seventh pass's repair and the final revision's global route, against
+  53 minutes for `6932ba5`. The later commits change documents only.
 
 ## Layout of the repository
 
