@@ -9,7 +9,10 @@ restart without routing again. The sixth pass had reported only after slew
 and setup repair, when setup read -242.7 ps and hold -165.8 ps on 6,868
 endpoints, much worse than at the tree stage (setup -0.3 ps, hold met). We
 wanted to know whether the tree's wire estimate or the route was the cause.
-Every run here used eight threads unless noted.
+Every run here used eight threads unless noted. The route itself is the
+sixth pass's again, with the same overflow after five and ten passes (1,118
+and 191) and the same wirelength, so its layout and congestion pictures are
+the sixth pass's (``placed_sixth_pass.png``, ``congestion_sixth_pass.png``).
 
 The estimate against a free route
 ---------------------------------
@@ -154,7 +157,23 @@ cells::
            0 |   0 |    0 | 0 | +0.0% | -165.803 | -252129.328 | u_predicates.predicate[8].constant_order[66]/D
 
 Slew repair took 70 minutes here against 48 in the sixth pass, beside the
-other runs on the machine. Hold repair was still running when this record
+other runs on the machine. The endpoint on which hold repair stalls in both
+passes is a scan input in predicate 8's constant tree. On the route before
+repair its capture clock runs through the nets that the overflow passes took
+round (FF, ``report_checks -path_delay min``, capture side)::
+
+   26.1  151.1 ^ clkbuf_2_0_0_core_clk/Y (BUFx12f_ASAP7_75t_L)
+   66.9  218.0 ^ clkbuf_2_0_1_core_clk/Y (BUFx12f_ASAP7_75t_L)
+   59.1  277.1 ^ clkbuf_3_0_0_core_clk/Y (BUFx12f_ASAP7_75t_L)
+   ...
+   16.3  453.6 ^ clkbuf_0_u_predicates.predicate[8].constant_clock/Y (BUFx12f_ASAP7_75t_L)
+   72.9  526.5 ^ clkbuf_2_3_0_u_predicates.predicate[8].constant_clock/Y (BUFx12f_ASAP7_75t_L)
+   17.4  543.9 ^ clkbuf_3_6__f_u_predicates.predicate[8].constant_clock/Y (BUFx12f_ASAP7_75t_L)
+    5.6  549.5 ^ u_predicates.predicate[8].constant_order[38]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                 -144.6   slack (VIOLATED)
+
+Its launch flop, ``u_predicates.part_equal[139]``, is clocked at 311 ps on
+the register tree. Hold repair was still running when this record
 was written, at -64.0 ps and -61.7 ns after 2,130 iterations, stuck on one
 endpoint in predicate 8's constant tree, as in the sixth pass.
 

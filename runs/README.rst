@@ -299,9 +299,9 @@ give the figure.
    * - Final revision, two-lookup rows (``specification, Final revision``)
      - ``adda468`` (placement), ``3c56042`` (tree stage), RTL patch ``b30e7c6``
      - ``make place cts VARIANT=final`` from a clone, then global routing
-     - -45.0 at placement (from -297.3), -39.2 after the tree stage's hold repair
+     - -45.0 at placement (from -297.3), -39.2 after the tree stage's hold repair, -434.7 on the global route before repair
      - -5.7 at placement
-     - +3.8 ps after 4,415 hold buffers, repair ended
-     - running at the time of the record
+     - +3.8 ps after 4,415 hold buffers, repair ended; -66.3 ps on 941 endpoints on the global route before repair
+     - none after 17 passes (771 after five, 117 after ten, 2 after fifteen)
      - -
      - 53.2% by the specification
