@@ -157,8 +157,17 @@ cells::
            0 |   0 |    0 | 0 | +0.0% | -165.803 | -252129.328 | u_predicates.predicate[8].constant_order[66]/D
 
 Slew repair took 70 minutes here against 48 in the sixth pass, beside the
-other runs on the machine. The endpoint on which hold repair stalls in both
-passes is a scan input in predicate 8's constant tree. On the route before
+other runs on the machine. Hold repair then ran to its own end in 84 minutes
+(5,018 s), at +5.0 ps with no failing endpoint::
+
+        6960 |  36 |  90 | 0 | +0.6% | -0.703 | -0.766 | u_recbuf.stage_bank[0].span[1]$_DFF_P_/D
+       final |  36 | 124 | 0 | +0.6% |  5.005 |  0.000 | u_egress_fifo.entry[4].beat[239]$_DFF_P_/D
+
+For about 5,000 of its 6,990 iterations it stood at -64.0 ps on one
+endpoint, a scan input in predicate 8's constant tree, while the rest of the
+negative slack went down, and the sixth pass was stopped in that phase.
+On the route before repair, that endpoint's capture clock runs through the
+nets that the overflow passes took round. On the route before
 repair its capture clock runs through the nets that the overflow passes took
 round (FF, ``report_checks -path_delay min``, capture side)::
 
@@ -173,7 +182,23 @@ round (FF, ``report_checks -path_delay min``, capture side)::
                  -144.6   slack (VIOLATED)
 
 Its launch flop, ``u_predicates.part_equal[139]``, is clocked at 311 ps on
-the register tree. Hold repair was still running when this record
+the register tree.
+
+The stage then failed. Setup repair had sized 146 flops of bank 0's queue
+array up to SDFHx2 or SDFHx3, one site wider, and the array's flops are
+FIRM in this database, so detailed placement could not move their
+neighbours::
+
+   [WARNING DPL-0005] Overlap check failed (146).
+    u_recbuf.queue_bank\[0\].slot\[108\].span\[9\]$_DFF_P_ (SDFHx1_ASAP7_75t_L) overlaps ...
+   Error: global_route.tcl, 121 DPL-0033
+
+This is the fault that ``806bd81`` fixed by releasing the arrays after
+global placement, but the tree database we started from was placed before
+that commit. Reusing it saved three hours and cost the stage's result: no
+``5_1_grt.odb`` was written, and the repaired figures above exist only in the
+log. The route before repair is kept as ``5_1_grt_route.odb`` with its
+segments. Hold repair was still running when this record
 was written, at -64.0 ps and -61.7 ns after 2,130 iterations, stuck on one
 endpoint in predicate 8's constant tree, as in the sixth pass.
 
@@ -186,5 +211,6 @@ clock's among them. We found no way in this router to route the clock first
 and keep it, so the fix has to come from the floorplan or the placement
 density around bank 0. Until then the registers' skew on the route is about
 125 ps against the 60 ps target, and hold repair after global routing pays
-for it. No detailed route, ECO, extraction or sign-off run comes from this
-pass.
+for it, which took 84 minutes here. The next run starts at global
+placement on the current flow, so that the arrays are released. No detailed
+route, ECO, extraction or sign-off run comes from this pass.

@@ -280,10 +280,10 @@ give the figure.
      - 25,167 of scan netlist cells, 53.7% by the specification
    * - Seventh pass: the global route's own timing (``11_seventh_pass.rst``)
      - hook ``4bec7c9`` on the sixth pass's tree database, RTL ``0fc4bb3``
-     - global routing and its repair, from a clone
+     - global routing and its repair, from a clone; detailed placement after repair stopped with DPL-0033 on 146 upsized flops of bank 0's FIRM array
      - -758.2 on the global route before repair; -53.4 after slew and bounded setup repair
      - -7.0 after that repair (endpoint sum)
-     - -166.0 ps on 5,869 endpoints before repair; hold repair running at the time of the record
+     - -166.0 ps on 5,869 endpoints before repair; +5.0 ps after hold repair on the route, repair ended
      - none after 29 passes, as the sixth pass
      - -
      - -

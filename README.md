@@ -59,7 +59,7 @@ stage again on the sixth pass's tree database, with the hook of `4bec7c9`.
 | Clock slew after the tree (SS, placement parasitics) | sign-off's 60 ps at TT | at most 51.8 ps at SS on every register and SRAM clock pin, after 7 leaf buffers were copied | sixth pass | met at this stage |
 | Hold after the tree stage (SS and FF, placement parasitics) | no endpoint, no bound hit | 0 endpoints (+4.6 ps) after 4,357 hold buffers, repair ended on its own; setup then -0.3 ps on one endpoint | sixth pass | met at this stage |
 | Global routing | no overflow | none after 29 of 30 passes (1,118 after five, 191 after ten, 53 after fifteen, 11 after twenty, 3 after 25); the fifth pass did not converge | sixth pass | met |
-| Timing on the global route (SS) | setup and hold nearly met before detailed routing | before repair setup -758.2 ps, hold -166.0 ps on 5,869 endpoints, registers spread over 126 ps; after slew and bounded setup repair setup -53.4 ps on 496 endpoints; hold repair on the route still running at this commit | seventh pass | open |
+| Timing on the global route (SS) | setup and hold nearly met before detailed routing | before repair setup -758.2 ps, hold -166.0 ps on 5,869 endpoints, registers spread over 126 ps; after slew and bounded setup repair setup -53.4 ps on 496 endpoints; hold +5.0 ps after repair there, but legalization then failed (DPL-0033) on the sixth pass's FIRM queue arrays, so no database | seventh pass | open |
 | Utilization (specification's definition) | 50% | 50.1% on a 327.24 x 218.16 um core (sign-off's `utilisation_pct` 61.8%) | `make check-floorplan` on the third pass's `6_final.odb`, `6932ba5` | met, outline fixed at RTL freeze |
 | Die area (sign-off goal) | 73,765 to 73,766 um2 | 73,765.5 um2 (331.56 x 222.48 um) | third pass, `eac93c9` record | met |
 | Floorplan and scan rules (keep-out, pin sides, macro rows, 12 chains) | as specified | all held | same run | met |
@@ -144,8 +144,12 @@ Open, with the reasons in `signoff/pending` and the run records:
   On the seventh pass's route, before repair, the registers spread over
   126 ps against 54 ps at the tree stage, setup read -758 ps and hold
   -166 ps on 5,869 endpoints. Slew and bounded setup repair there brought
-  setup to -53.4 ps in 95 minutes, and hold repair follows
-  (`runs/11_seventh_pass.rst`). Hold repair was still running when this commit was made, and the previous try at it (sixth pass) had brought hold from -252 ns of TNS to -1.7 ns in about an hour, with one endpoint in predicate 8's constant tree held at -64 ps. The fix at the cause is less
+  setup to -53.4 ps in 95 minutes, and hold repair then met hold (+5.0 ps)
+  in 84 minutes (`runs/11_seventh_pass.rst`). Detailed placement after the
+  repair stopped with DPL-0033, because setup repair had sized 146 flops of
+  bank 0's queue array up and the arrays were still FIRM in the sixth
+  pass's tree database, which predates their release (`806bd81`). So the
+  stage wrote no database, and the next run starts at global placement. The fix at the cause is less
   congestion around bank 0, which means changing the floorplan or the
   placement density there, and no run has tried it yet. There is no
   detailed route, ECO, routed timing, DRC, LVS or sign-off run of a new
