@@ -302,6 +302,15 @@ give the figure.
      - -45.0 at placement (from -297.3), -39.2 after the tree stage's hold repair, -434.7 on the global route before repair
      - -5.7 at placement
      - +3.8 ps after 4,415 hold buffers, repair ended; -66.3 ps on 941 endpoints on the global route before repair
-     - none after 17 passes (771 after five, 117 after ten, 2 after fifteen)
+     - none after 17 passes (771 after five, 117 after ten, 2 after fifteen); after repair, legalization and the incremental route setup -216.6 ps, hold -20.6 ps
      - -
      - 53.2% by the specification
+   * - Eighth pass, placement: the current flow from global placement (``11_seventh_pass.rst``, What is open)
+     - ``7367b88``, RTL ``0fc4bb3``
+     - ``make signoff`` from a clone, synthesis and floorplan copied from the sixth pass; placement ended, tree stage running at the time of the record
+     - -4.0 at placement (from -265.0)
+     - -0.007 at placement
+     - -
+     - -
+     - -
+     - -

@@ -89,7 +89,7 @@ The final revision's figures, from its own runs before it was merged
 | Utilization in the base outline | about 54% | 53.2% by the specification's measure at global placement (sign-off's count 63.8%); pins, macros and outline equal to the base's | `make check-floorplan check-positions VARIANT=final` on that run | met at global placement |
 | Setup at placement, `core_clk` (SS) | WNS no worse than -47 ps, as the base | -45.0 ps (TNS -5.7 ns) after detailed placement and bounded repair, from -297.3 ps before repair, worst at the record buffer's `read_span`; the A1 row registers, which missed by 139.9 ps on the three-lookup chain (`76b6e56`), are no longer the worst | same run | met |
 | Tree stage (SS, placement parasitics) | as the base | `core_clk` registers 574.3 to 633.5 ps (59.2 ps), gated 557.7 to 634.6 ps, SRAMs 483.2 to 599.6 ps; `host_clk` 137.6 to 148.4 ps; clock slew at most 60.6 ps; hold +3.8 ps after 4,415 buffers, setup -39.2 ps on 723 endpoints | `make cts VARIANT=final` from a clone of `3c56042` | met but for 0.6 ps of clock slew |
-| Global routing and its timing (SS) | no overflow; setup and hold nearly met | no overflow after 17 passes (40 minutes, 2,799,681 um); before repair setup -434.7 ps (3,402 endpoints), hold -66.3 ps (941 endpoints), registers 608.1 to 692.2 ps, clock slew up to 211.6 ps on gated sinks; repair running at this commit | same run | open |
+| Global routing and its timing (SS) | no overflow; setup and hold nearly met | no overflow after 17 passes (40 minutes, 2,799,681 um); before repair setup -434.7 ps (3,402 endpoints), hold -66.3 ps (941 endpoints), registers 608.1 to 692.2 ps, clock slew up to 211.6 ps on gated sinks; after slew, bounded setup and hold repair setup -87.4 ps and hold +3.0 ps, but after legalization and the incremental route the stage ended at setup -216.6 ps (TNS -27.6 ns) and hold -20.6 ps, with gated clock slew up to 230.0 ps | same run, stage ended in 2 h 48 min | open |
 
 ## Tools
 
@@ -184,7 +184,7 @@ Open, with the reasons in `signoff/pending` and the run records:
 - The final revision places within the base's target since its last slot's
   row composition was split (`b30e7c6`), and its global route ends without
   overflow after 17 passes, with fewer detours than the base's (hold -66 ps
-  on 941 endpoints before repair). It has no detailed route or sign-off run.
+  on 941 endpoints before repair). Its global-route stage ended, but at setup -216.6 ps and hold -20.6 ps after legalization, so it is not ready for detailed routing. It has no detailed route or sign-off run.
   In its tree stage the slow-leaf split found more leaves each round (17,
   21, 41) and stopped at its three rounds, with 60.6 ps left on one clock pin.
 - Timing-driven global placement is off. `scan_en` now has a buffer tree,
