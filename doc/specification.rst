@@ -489,11 +489,11 @@ cycles a round. Every round therefore leaves a backlog, the descriptor queue
 fills (each short record takes an entry, so it fills before the buffer does),
 the event stage holds, and the input settles at the packer's pace, which is at
 most 312 / (312 + 10.4 - 2.0) = 974 chunks per 1,000 cycles. The bench's rate
-run measures 945 at commit ``ce3b7a9``, 330 cycles a round, because the FIFO is
-not full when the short records begin: the packer reserves room for each beat
-that it starts, sees the host's reads only through the read pointer's
-synchronizer, and a beat reaches the FIFO five cycles after the scheduler
-starts it.
+run measures 945 at commits ``ce3b7a9`` and ``a7dfe7f``, 330 cycles a round,
+because the FIFO is not full when the short records begin: the packer reserves
+room for each beat that it starts, sees the host's reads only through the read
+pointer's synchronizer, and a beat reaches the FIFO five cycles after the
+scheduler starts it.
 
 The bench runs 24 rounds of this case, in which the queue fills, and then
 measures 8 rounds. A run of 12 rounds ends before the queue fills and reads
@@ -503,14 +503,17 @@ little over the rate condition. We keep the case as it is, because a stream
 that repeats the round without end holds the output to the round's share.
 
 Keeping the full rate here needs at least 100 / (29.0 + 10.6) = 2.5 short
-records a cycle, which with one record in each chunk means three chunk reads
-a cycle, and extract and append stages that take three pieces a cycle. The
-eight macros make eight accesses a cycle, of which a chunk write takes two,
-so three reads fit only if reads are scheduled by column rather than by
-aligned pair. The 330 - 320.4 = 9.6 cycles a round that the bench loses
-beyond the bound above would remain, so three reads a cycle alone would give
-about 312 / (312 + 33.3 - 29.0 - 10.6 + 9.6 - 2.0) = 996, and the FIFO's
-free count must also reach the packer sooner.
+records a cycle even with a full FIFO, and the FIFO is far from full. A probe
+that we bound into the bench's rate run at commit ``a7dfe7f``, outside the
+repository, found two or three beats in the FIFO when the packer began the
+short records, and the host waiting 15 or 16 host cycles a round once the
+queue had filled. With 2.5 beats ready, which is 3.3 cycles of host data, the
+packer must end 100 / (29.0 + 3.3 + 2.0) = 2.9 of these records a cycle. Each
+of them has its own descriptor and lies in its own chunk, so the packer must
+take three descriptors, read three chunks and place three pieces in nearly
+every cycle of the short records. The eight macros make eight accesses a
+cycle, of which a chunk write takes two, so three reads fit only if reads are
+scheduled by column rather than by aligned pair.
 
 The other way is to buffer the beats of the long record further ahead of the
 host, about 50 - 29.0 = 21 cycles of host data, 16 beats, twice the egress
@@ -522,9 +525,65 @@ entries (the next power of two above the 22 needed, for the Gray pointers)
 read 1,000. Those 24 more entries of 424 bits are about 10,200 flops, which a
 quick synthesis put at 17% more cells (216,109 against 184,274) and which
 would lift utilization from 50% to about 58% in the fixed outline, with the
-final revision near 62% against its 54%. We do not build it. The case stands
-as a known miss of the two-records-a-cycle packer, and the three-read packer
-above is the fix that fits the outline.
+final revision near 62% against its 54%. We do not build it.
+
+A third record a cycle
+^^^^^^^^^^^^^^^^^^^^^^
+
+We weighed three changes that are smaller than three full chunk reads, and
+none of them reaches 1,000 on this case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Why it falls short here
+   * - A third record end when the record is short and lies in the pair
+       already read
+     - Every pair of this case holds two records, one in each chunk, so the
+       condition never arises.
+   * - Earlier sight of the egress FIFO's room
+     - At best it fills the FIFO, and with a full FIFO two records a cycle
+       still give at most 974 chunks per 1,000 cycles.
+   * - Short records merged into fewer pieces
+     - A packer that reads two chunks a cycle sees two of these records a
+       cycle, however it merges them.
+
+The three-read packer of branch ``packer3`` (commits ``39eaec7`` and
+``680c32a``) reads three chunks and ends three records a cycle. Its bench read
+1,000 on this case, and about 993 in a trial outside the repository that
+repeated the round 448 times. Its scan netlist came to 25,167 um2, 53.7% of
+the outline (sixth pass record). The floorplan check on the floorplan database
+of ``a7dfe7f`` (``make floorplan check-floorplan``) puts the base at 23,755 um2
+of scan netlist cells, 50.7% of the 46,862 um2 of free core. So that packer
+adds 1,412 um2, and the base has about 145 um2 left below the check's limit of
+51.0%.
+
+We also measured how small a three-read packer could get, with a synthesis of
+``jpf_pack`` and ``jpf_recbuf`` on their own into ASAP7 cells outside the
+repository (ABC's speed script at 943 ps, with the cells that the flow bars,
+before the scan swap). This method puts the three-read packer at 1,243 um2,
+88% of the 1,412 um2 that the flow and the scan swap give it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Added cell area (um2)
+   * - The three-read packer, both modules
+     - 1,243
+   * - Its record buffer alone, with three descriptor reads a cycle and reads
+       by column
+     - 78
+   * - The smallest third piece that we found, over the present two: a
+       register for half of one chunk, loaded from any of the eight macros, a
+       16-byte rotation and a third byte select
+     - 400
+
+The smallest third piece by itself needs more than the room left, before the
+third descriptor read, the window of six records and the column schedule that
+come with it. We therefore keep the packer that ends two records a cycle, and
+the case stays a known miss.
 
 The drop rule
 ^^^^^^^^^^^^^
