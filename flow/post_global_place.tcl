@@ -13,6 +13,12 @@ foreach inst [[ord::get_db_block] getInsts] {
     incr released
   }
 }
+foreach gate $::queue_read_gates {
+  if {[$gate getPlacementStatus] eq "FIRM"} {
+    $gate setPlacementStatus PLACED
+    incr released
+  }
+}
 utl::info FLW 305 "$released queue array cells released after global placement"
 
 source flow/scan_stitch.tcl
