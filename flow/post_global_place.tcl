@@ -1,7 +1,7 @@
 # After global placement
 
 # Queue arrays released
-# The arrays' cells are fixed for global placement alone. Repair may size
+# The arrays' cells and their read gates are fixed for global placement alone. Repair may size
 # their flops up (SDFHx2 is one site wider than SDFHx1), and a fixed cell
 # that grows overlaps its neighbour, which detailed placement refuses
 # (DPL-0033, on the three-read packer's netlist). Released, they are

@@ -168,10 +168,10 @@ foreach bank {0 1} {
   # Read gates under their slots
   # The first gate of the read multiplexer takes one column's bits from two
   # slots. Left to the placer, these gates landed 21 um from their flops on
-  # average, and on the eighth pass the flop outputs crossing the array took
-  # most of the 774 horizontal overflow tracks over bank 0 after five passes.
-  # Each gate goes into the free row under the slot of the first flop that
-  # reaches it, in that flop's column or the next free one.
+  # average, and the flop outputs crossing the array made most of the global
+  # route's horizontal overflow over bank 0. Each gate goes into the free row
+  # under the slot of the first flop that reaches it, in that flop's column
+  # or the next free one.
   set gates_placed 0
   for {set slot 0} {$slot < $slots} {incr slot} {
     set y [expr {$top($bank) - (2 * $slot + 2) * $row_height}]
