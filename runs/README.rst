@@ -305,12 +305,30 @@ give the figure.
      - none after 17 passes (771 after five, 117 after ten, 2 after fifteen); after repair, legalization and the incremental route setup -216.6 ps, hold -20.6 ps
      - -
      - 53.2% by the specification
-   * - Eighth pass, placement: the current flow from global placement (``11_seventh_pass.rst``, What is open)
+   * - Eighth pass: the current flow from global placement (``12_eighth_pass.rst``)
      - ``7367b88``, RTL ``0fc4bb3``
-     - ``make signoff`` from a clone, synthesis and floorplan copied from the sixth pass; placement ended, tree stage running at the time of the record
-     - -4.0 at placement (from -265.0)
+     - ``make signoff`` from a clone, synthesis and floorplan copied from the sixth pass; global routing stopped by the kernel's out-of-memory killer in its twelfth overflow pass, beside the final's detailed route
+     - -4.0 at placement (from -265.0), -46.2 after the tree stage's hold repair (10 endpoints)
      - -0.007 at placement
+     - +3.8 ps after 4,498 hold buffers, repair ended
+     - 991 tracks after five passes, 774 of them horizontal over bank 0
+     - -
+     - 50.7% by the specification at global placement
+   * - Final revision, detailed routing (``12_eighth_pass.rst``)
+     - ``3c56042``, the final's ``5_1_grt.odb`` above
+     - detailed routing at eight threads with jemalloc, stopped by the out-of-memory killer at 46.4 GB in its first iteration after 71 minutes
      - -
      - -
      - -
      - -
+     - 54,404 router violations at 70% of the first iteration
+     - -
+   * - Read gates under their slots, quick route on the globally placed base (``12_eighth_pass.rst``)
+     - ``b3241b9`` against ``7367b88``, same synthesis and floorplan
+     - global placement, then five overflow passes with congestion allowed, four threads
+     - -
+     - -
+     - -
+     - 215 tracks after five passes, from 517 with the gates left to the placer; bank 0 horizontal 128 from 419
+     - -
+     - wirelength 2,390,988 um from 2,533,359 um
