@@ -31,11 +31,6 @@ proc queue_cell {name} {
   return $inst
 }
 
-proc register_cell {inst} {
-  set master [[$inst getMaster] getName]
-  return [expr {[string match {*DFF*} $master] || [string match {SDF*} $master] || [string match {ICG*} $master]}]
-}
-
 # A slot's cells in row order
 proc slot_cells {bank slot} {
   set prefix "u_recbuf.queue_bank\\\[$bank\\\].slot\\\[$slot\\\]"
@@ -108,8 +103,6 @@ set center_y1 [expr {([$east_group_last yMin] + [$east_group_last yMax]) / 2}]
 set top(1) [snap [expr {$center_y1 + $array_height / 2}] $row_y0 $row_height]
 set left(1) [snap [expr {[$east_group_last xMax] + $halo + $site_width - 1}] [$core xMin] $site_width]
 
-set ::queue_read_gates {}
-
 set fixed_boxes {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
@@ -164,52 +157,4 @@ foreach bank {0 1} {
     }
   }
   utl::info FLW 304 "queue bank $bank: $placed cells in [expr {$array_width / double($dbu)}] x [expr {$array_height / double($dbu)}] um from ([expr {[lindex $columns 0] / double($dbu)}], [expr {($top($bank) - $array_height) / double($dbu)}]) um"
-
-  # Read gates under their slots
-  # The first gate of the read multiplexer takes one column's bits from two
-  # slots. Left to the placer, these gates landed 21 um from their flops on
-  # average, and the flop outputs crossing the array made most of the global
-  # route's horizontal overflow over bank 0. Each gate goes into the free row
-  # under the slot of the first flop that reaches it, in that flop's column
-  # or the next free one.
-  set gates_placed 0
-  for {set slot 0} {$slot < $slots} {incr slot} {
-    set y [expr {$top($bank) - (2 * $slot + 2) * $row_height}]
-    set row [row_under $rows_at $y [lindex $columns 0] [expr {[lindex $columns end] + [lindex $widths end]}]]
-    if {$row eq "NULL"} {
-      utl::error FLW 307 "no free row under slot $slot of queue bank $bank at y [expr {$y / double($dbu)}] um"
-    }
-    set orient [$row getOrient]
-    set taken {}
-    set free [lmap x $columns width $widths {list $x $width}]
-    foreach flop [slot_cells $bank $slot] x $columns {
-      if {![register_cell $flop]} continue
-      foreach output [$flop getITerms] {
-        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-        foreach sink [[$output getNet] getITerms] {
-          set gate [$sink getInst]
-          if {[$gate getPlacementStatus] eq "FIRM" || [register_cell $gate]} continue
-          set gate_width [[$gate getMaster] getWidth]
-          set start [lsearch -exact -index 0 $free $x]
-          set spot -1
-          for {set index 0} {$index < [llength $free]} {incr index} {
-            set candidate [expr {($start + $index) % [llength $free]}]
-            lassign [lindex $free $candidate] column_x column_width
-            if {$column_x ni $taken && $gate_width <= $column_width} {
-              set spot $column_x
-              break
-            }
-          }
-          if {$spot < 0} continue
-          lappend taken $spot
-          $gate setOrient $orient
-          $gate setLocation $spot $y
-          $gate setPlacementStatus FIRM
-          lappend ::queue_read_gates $gate
-          incr gates_placed
-        }
-      }
-    }
-  }
-  utl::info FLW 308 "queue bank $bank: $gates_placed read gates placed under their slots"
 }
