@@ -332,3 +332,30 @@ give the figure.
      - 215 tracks after five passes, from 517 with the gates left to the placer; bank 0 horizontal 128 from 419
      - -
      - wirelength 2,390,988 um from 2,533,359 um
+   * - Ninth pass: read gates under their slots (``13_ninth_pass.rst``)
+     - ``ba06cf7`` (global placement at ``b3241b9``, four threads), RTL ``0fc4bb3``
+     - ``make signoff`` from a clone; global routing stopped after 20 passes without converging, change reverted in ``b26d5e8``
+     - -1.3 at placement (from -204.9), -170.7 after the tree stage's hold repair (26 endpoints)
+     - -0.009 at placement
+     - +4.6 ps after 4,988 hold buffers, repair ended
+     - 2,026 tracks after five passes, 643 after ten, 416 after fifteen, 455 after twenty
+     - -
+     - -
+   * - Final revision with read gates under their slots (``13_ninth_pass.rst``)
+     - ``ba06cf7``, RTL patch ``b30e7c6``, synthesis and floorplan from the run at ``adda468``
+     - ``make cts VARIANT=final`` from a clone, then global routing, stopped after 18 passes
+     - -29.8 at placement (from -278.2), -57.4 after the tree stage's hold repair (300 endpoints)
+     - -1.05 at placement
+     - +4.4 ps after 4,536 hold buffers, repair ended
+     - 1,357 tracks after five passes, 479 after ten, 268 after fifteen
+     - -
+     - -
+   * - Read multiplexer under its slots and a blockage over each array (``13_ninth_pass.rst``)
+     - branch commits ``9a33314`` and ``cfa0e01``, not on main
+     - global placement and placement at four threads, tree stage stopped
+     - -3.2 at placement (from -233.7)
+     - -0.011 at placement
+     - -
+     - quick route on the placed database: 3,483 tracks after five passes, against 524 on the eighth pass's
+     - -
+     - 60% of the array's box at global placement
