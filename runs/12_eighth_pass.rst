@@ -123,7 +123,8 @@ and the scan-enable tree. Bank 1 now shows 39 vertical tracks of its own.
 What is open
 ------------
 
-The ninth pass runs the base with the read gates from global placement, and
-the final revision from global placement on the same flow. Detailed routing
-of either has to run alone on the machine or at fewer threads. No routed,
-extracted or signed-off figure comes from this pass.
+The ninth pass ran the base and the final revision with the read gates
+under their slots from global placement (``13_ninth_pass.rst``). That
+change did not hold up at the tree stage and was reverted. Detailed routing
+has to run alone on the machine or at fewer threads. No routed, extracted or
+signed-off figure comes from this pass.

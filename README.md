@@ -22,10 +22,15 @@ band between the macro rows and gave each queue row one clock buffer. Its
 clock tree meets the skew target, and its global route is the first to end
 without overflow, after 29 passes. Its repair after global routing and its
 detailed route had not ended when this commit was made, so it has no routed
-figure yet. A packer with three chunk reads a cycle, which closes the
-backlog rate case in the bench, was merged and then reverted in this round,
-because its netlist fills 53.7% of the fixed outline against 50% (branch
-`packer3`, see the open items). `signoff/pending` lists each miss.
+figure yet. The eighth pass (`runs/12_eighth_pass.rst`) traced the
+congestion over bank 0 to the queue array's read gates, which the placer
+leaves 21 um from their flops, and the ninth (`runs/13_ninth_pass.rst`)
+fixed them under their slots, which helped placement but made the global
+route stall after the tree stage, so the flow is back to the sixth pass's
+arrangement. A packer with three chunk reads a cycle, which closes the
+backlog rate case in the bench, was merged and then reverted, because its
+netlist fills 53.7% of the fixed outline against 50% (branch `packer3`, see
+the open items). `signoff/pending` lists each miss.
 
 The final revision (array-index steps) exists as a specification, a model,
 vectors, and RTL and bench patches in `eco/` that pass the function checks
@@ -44,7 +49,9 @@ trees and global routing). "Fifth pass" is the second try of
 clock hook of `8f24184`, on the RTL of `0fc4bb3`. "Sixth pass" is
 `runs/10_sixth_pass.rst`: `make signoff` from a clone of `70b185d` on the
 same RTL. "Seventh pass" is `runs/11_seventh_pass.rst`: the global-route
-stage again on the sixth pass's tree database, with the hook of `4bec7c9`.
+stage again on the sixth pass's tree database, with the hook of `4bec7c9`. "Eighth pass" is `runs/12_eighth_pass.rst`: `make signoff` from a clone of
+`7367b88` from global placement, on the sixth pass's synthesis and
+floorplan.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
@@ -58,9 +65,9 @@ stage again on the sixth pass's tree database, with the hook of `4bec7c9`.
 | Clock skew after the tree (SS, propagated, placement parasitics) | about 60 ps for `core_clk`, 40 ps for `host_clk` | `core_clk` registers 540 to 594 ps (53.5 ps), gated registers 552 to 593 ps, SRAMs 521 to 572 ps, ahead of them by design; `host_clk` 138 to 152 ps (14.0 ps) | sixth pass, `flow/clock_report.tcl` | met at this stage (the fifth pass had 103 ps) |
 | Clock slew after the tree (SS, placement parasitics) | sign-off's 60 ps at TT | at most 51.8 ps at SS on every register and SRAM clock pin, after 7 leaf buffers were copied | sixth pass | met at this stage |
 | Hold after the tree stage (SS and FF, placement parasitics) | no endpoint, no bound hit | 0 endpoints (+4.6 ps) after 4,357 hold buffers, repair ended on its own; setup then -0.3 ps on one endpoint | sixth pass | met at this stage |
-| Global routing | no overflow | none after 29 of 30 passes (1,118 after five, 191 after ten, 53 after fifteen, 11 after twenty, 3 after 25); the fifth pass did not converge | sixth pass | met |
+| Global routing | no overflow | none after 29 of 30 passes (1,118 after five, 191 after ten, 53 after fifteen, 11 after twenty, 3 after 25); the fifth pass did not converge, and the ninth, with the read gates fixed, stalled at 416 to 455 tracks after fifteen and twenty passes | sixth pass; `runs/13_ninth_pass.rst` | met on the sixth pass's flow |
 | Timing on the global route (SS) | setup and hold nearly met before detailed routing | before repair setup -758.2 ps, hold -166.0 ps on 5,869 endpoints, registers spread over 126 ps; after slew and bounded setup repair setup -53.4 ps on 496 endpoints; hold +5.0 ps after repair there, but legalization then failed (DPL-0033) on the sixth pass's FIRM queue arrays, so no database | seventh pass | open |
-| Utilization (specification's definition) | 50% | 50.1% on a 327.24 x 218.16 um core (sign-off's `utilisation_pct` 61.8%) | `make check-floorplan` on the third pass's `6_final.odb`, `6932ba5` | met, outline fixed at RTL freeze |
+| Utilization (specification's definition) | 50% | 50.7% at global placement of RTL `0fc4bb3` (23,755 um2 of scan netlist cells over 46,862 um2; sign-off's count 62.1%); 50.1% on the third pass's `6_final.odb` (RTL `80c1d2c`) | `make check-floorplan` on the eighth pass's `gpl.odb`, `7367b88` | met within the check's 1% (outline fixed at RTL freeze) |
 | Die area (sign-off goal) | 73,765 to 73,766 um2 | 73,765.5 um2 (331.56 x 222.48 um) | third pass, `eac93c9` record | met |
 | Floorplan and scan rules (keep-out, pin sides, macro rows, 12 chains) | as specified | all held | same run | met |
 | Verdict latency | 16 cycles, 12 + ceil(n/4) above four events | 13 cycles for a last chunk of four events, 17 for the review's 20-event chunk (limit 17) | `make check-latency`, `6932ba5` | met |
@@ -149,11 +156,23 @@ Open, with the reasons in `signoff/pending` and the run records:
   repair stopped with DPL-0033, because setup repair had sized 146 flops of
   bank 0's queue array up and the arrays were still FIRM in the sixth
   pass's tree database, which predates their release (`806bd81`). So the
-  stage wrote no database, and the next run starts at global placement. The fix at the cause is less
-  congestion around bank 0, which means changing the floorplan or the
-  placement density there, and no run has tried it yet. There is no
-  detailed route, ECO, routed timing, DRC, LVS or sign-off run of a new
-  layout in this commit.
+  stage wrote no database. The congestion itself comes from the queue
+  array's read gates, which the placer leaves 21 um from their flops, so
+  that every flop's output crosses the array (`runs/12_eighth_pass.rst`).
+  Fixing the gates under their slots cut the placed design's quick-route
+  overflow from 524 to 201 tracks, but other logic then filled the free
+  rows, the tree stage's buffers landed away from their nets, and the
+  global route stalled. Keeping the other logic out with a blockage made
+  the placed design worse, 3,483 tracks, because the slots' decoding then
+  crossed the array from its edges (`runs/13_ninth_pass.rst`). The flow is
+  back to the placer's arrangement, and the eighth pass's global route runs
+  again on it. There is no detailed route, ECO, routed timing, DRC, LVS or
+  sign-off run of a new layout in this commit.
+- Detailed routing of the final revision's global route ran out of memory:
+  it reached 44.1 GB in its first iteration at eight threads and the kernel
+  stopped it at 46.4 GB, on a 47 GB machine (`runs/12_eighth_pass.rst`). The
+  third pass's router had peaked at 26.6 GB. Detailed routing has to run
+  alone, or at fewer threads.
 - Every routed figure (slew, DRC, LVS, routing rules, routed setup and hold)
   is still the third pass's, on a layout with 44,670 router violations.
 - The flow's ECO stage (`make eco`, `flow/eco.tcl`) has not yet run to its
@@ -177,16 +196,17 @@ Open, with the reasons in `signoff/pending` and the run records:
   repeated without end, still settled at 993 with it. A packer that fits
   the outline and the clock is still to be designed.
 - From `806bd81` the queue arrays' flops are released after global
-  placement, so repair may size them and legalization move them. The sixth
-  pass kept them fixed throughout. The final revision's placement from
-  `adda468` released them and placed without a legalization error, but no
-  base run has yet done so.
+  placement, so repair may size them and legalization move them. The eighth
+  pass placed the base that way and ended its tree stage without a
+  legalization error, but its global route was stopped by the machine.
 - The final revision places within the base's target since its last slot's
   row composition was split (`b30e7c6`), and its global route ends without
   overflow after 17 passes, with fewer detours than the base's (hold -66 ps
   on 941 endpoints before repair). Its global-route stage ended, but at setup -216.6 ps and hold -20.6 ps after legalization, so it is not ready for detailed routing. It has no detailed route or sign-off run.
   In its tree stage the slow-leaf split found more leaves each round (17,
   21, 41) and stopped at its three rounds, with 60.6 ps left on one clock pin.
+  On the ninth pass's placement the same split ended after two rounds
+  (8 leaves), so the growth depends on the placement.
 - Timing-driven global placement is off. `scan_en` now has a buffer tree,
   but the stock script removes every other buffer first, and its repair then
   stalls on the restored wide nets. Setup repair after detailed placement
@@ -215,8 +235,11 @@ Open, with the reasons in `signoff/pending` and the run records:
   36 minutes (2,156 s) from `b9a3242`, 36 minutes (2,156 s) from
   `62f7aa1` beside the fifth pass, 38 minutes (2,254 s) from `5d1e08d`
   beside the sixth pass, and 32 minutes (1,943 s) from `3c56042` beside the
-  seventh pass's repair and the final revision's global route, against
-  53 minutes for `6932ba5`. The later commits change documents only.
+  seventh pass's repair and the final revision's global route, and
+  28 minutes (1,705 s) from `ba06cf7` beside the ninth pass, against
+  53 minutes for `6932ba5`. `b26d5e8` returns the two hook files that
+  `ba06cf7` changed to their content at `3c56042`, and the other later
+  commits change documents only.
 
 ## Layout of the repository
 
