@@ -359,3 +359,21 @@ give the figure.
      - quick route on the placed database: 3,483 tracks after five passes, against 524 on the eighth pass's
      - -
      - 60% of the array's box at global placement
+   * - Eighth pass, global route again (``14_global_route_repair.rst``)
+     - ``7367b88`` (hook files as ``b26d5e8``), the eighth pass's tree database
+     - global routing ended without overflow; repair running at the time of the record
+     - -772.0 on the global route before repair
+     - -
+     - -134.6 ps on 1,955 endpoints before repair
+     - none after 18 passes (991 after five, 152 after ten, 4 after fifteen)
+     - -
+     - 2,789,306 um of wire
+   * - Final revision, hold repair that keeps setup (``14_global_route_repair.rst``)
+     - the final's saved route at ``3c56042``, repair script outside the repository
+     - repair on the saved route, legalization and incremental route
+     - -117.6 after the incremental route (from -434.7 before repair)
+     - -47.5
+     - -22.0 ps on 26 endpoints after the incremental route, +5.0 ps after hold repair
+     - none, as routed
+     - -
+     - -

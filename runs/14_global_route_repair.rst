@@ -1,0 +1,95 @@
+Eighth pass global route, and hold repair that keeps setup
+==========================================================
+
+With the read gates back with the placer (``b26d5e8``), we ran the eighth
+pass's global-route stage again from its tree database (clone of
+``7367b88``, whose hook files match ``b26d5e8``), alone on the machine but
+for the trial below, at eight threads.
+
+The route
+---------
+
+The route ended without overflow after 18 passes in 51 minutes, where the
+sixth pass needed 29, and with 2,789,306 um of wire::
+
+   overflow tracks after 5, 10 and 15 passes: 991, 152, 4
+   Total          9056651       4102612           45.30%             0 /  0 /  0
+
+Before repair the hook reported::
+
+   worst slack max -771.97
+   worst slack min -134.60
+   [INFO FLW-0410] hold endpoints 1955, setup endpoints 1279 on the global route before repair
+
+   clock      kind        sinks   min_ps   max_ps   spread max_slew
+   core_clk   register     9499    562.3    645.9     83.5     51.4
+   core_clk   gated       20312    592.1    797.9    205.8    231.7
+   core_clk   macro          16    548.3    684.4    136.1     56.1
+
+The registers spread over 83.5 ps against 60.8 ps at the tree stage and
+125.6 ps on the seventh pass's route, and gated sinks still reach 797.9 ps
+with 231.7 ps of clock slew. So the route converges faster on this
+placement, but some clock nets are still taken round the congestion. The
+route is saved before repair (``5_1_grt_route.odb`` and its segments), and
+the stage's repair was still running when this record was written.
+
+Hold repair that keeps setup
+----------------------------
+
+The final revision's global-route stage at ``3c56042`` had ended at setup
+-216.6 ps (TNS -27.6 ns) after reading -87.4 ps after its setup repair. Its
+hold repair runs with ``-allow_setup_violations``, as at the tree stage,
+where on the ninth pass it cost 170 ps of setup (``13_ninth_pass.rst``). We
+repeated the stage's repair on the final's saved route with hold repair
+left to keep setup, followed by a second bounded setup repair, at eight
+threads beside the route above (``rerepair.tcl``, outside the repository,
+written to ``5_1_grt_rerepair.odb``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Final revision's route, SS
+     - Setup WNS (ps)
+     - Setup TNS (ns)
+     - Hold WNS (ps), endpoints
+   * - Before repair
+     - -434.7
+     - -454.0
+     - -66.3, 941
+   * - After slew and bounded setup repair
+     - -110.0
+     - -63.5
+     - -66.2, 957
+   * - After hold repair without ``-allow_setup_violations`` (598 buffers)
+     - -110.0
+     - -64.2
+     - +5.0, 0
+   * - After a second bounded setup repair
+     - -97.6
+     - -48.4
+     - -5.4, 4
+   * - After legalization and the incremental route
+     - -117.6
+     - -47.5
+     - -22.0, 26
+   * - The stage as committed, at its end
+     - -216.6
+     - -27.6
+     - -20.6, not read
+
+Hold repair that may not cost setup met hold on this route with 598
+buffers and left setup as it was, so the 130 ps that the committed stage
+lost went to its hold repair, not to the route. The worst setup slack ends
+100 ps better, but the total is worse, because this trial's slew and setup
+repair ended at -110.0 ps where the stage's had reached -87.4 ps with the
+same commands. Legalization and the incremental route then cost 20 ps of
+setup and brought back 22 ps of hold on 26 endpoints. Neither version is
+ready for detailed routing, and the flow is unchanged until a full stage has
+run with the change.
+
+What is open
+------------
+
+The clock detours round bank 0 remain the cause of the setup and hold that
+repair has to recover on the route. The base's stage repair, its detailed
+route and everything after it are still to run.
