@@ -78,8 +78,10 @@ written to ``5_1_grt_rerepair.odb``):
      - -20.6, not read
 
 Hold repair that may not cost setup met hold on this route with 598
-buffers and left setup as it was, so the 130 ps that the committed stage
-lost went to its hold repair, not to the route. The worst setup slack ends
+buffers and left setup as it was. The committed stage lost 129 ps between
+its setup repair and its end, and in this trial legalization and the
+incremental route account for 20 ps, so most of that loss came from hold
+repair that was allowed to cost setup. The worst setup slack ends
 100 ps better, but the total is worse, because this trial's slew and setup
 repair ended at -110.0 ps where the stage's had reached -87.4 ps with the
 same commands. Legalization and the incremental route then cost 20 ps of

@@ -172,7 +172,8 @@ Open, with the reasons in `signoff/pending` and the run records:
 - Hold repair at the tree stage and after global routing may cost setup
   (`-allow_setup_violations`). On the final's route, hold repair that keeps
   setup met hold with 598 buffers and left setup unchanged, where the
-  committed stage lost 130 ps of setup to it (`runs/14_global_route_repair.rst`).
+  committed stage lost 129 ps of setup after its setup repair, most of it
+  to hold repair (`runs/14_global_route_repair.rst`).
   The flow keeps the old setting until a whole stage has run with the change. There is no detailed route, ECO, routed timing, DRC, LVS or
   sign-off run of a new layout in this commit.
 - Detailed routing of the final revision's global route ran out of memory:
