@@ -244,17 +244,24 @@ repair_timing_helper -setup -repair_tns 10 -max_passes 10
 detailed_placement
 
 # Hold repair
-# Hold is repaired even where that costs setup, because a hold miss fails at
-# every frequency. The bound of 10% of the instances is a guard against a
-# runaway repair. Before the chains were reordered by leaf it was reached at
-# 17,420 buffers with 3,340 endpoints left.
+# Hold is repaired first where setup allows, and then even where that costs
+# setup, because a hold miss fails at every frequency. Repair allowed to
+# cost setup from the start put five delay cells on one OR chain of the
+# ninth pass and left setup at -171 ps. The bound of 10% of the instances
+# is a guard against a runaway repair. Before the chains were reordered by
+# leaf it was reached at 17,420 buffers with 3,340 endpoints left.
 # The platform bars the HB delay cells along with every weak cell. They give
 # several times a buffer's hold delay for their area, so hold repair alone may
 # use them, which keeps its buffers out of the crowded queue arrays.
 estimate_parasitics -placement
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-if {[catch {repair_timing_helper -hold -allow_setup_violations -max_buffer_percent 10} message]} {
+if {[catch {repair_timing_helper -hold -max_buffer_percent 10} message]} {
   utl::warn FLW 404 "hold repair stopped: $message"
+}
+if {[sta::endpoint_violation_count min] > 0} {
+  if {[catch {repair_timing_helper -hold -allow_setup_violations -max_buffer_percent 10} message]} {
+    utl::warn FLW 404 "hold repair stopped: $message"
+  }
 }
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 detailed_placement

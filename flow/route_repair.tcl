@@ -1,10 +1,8 @@
 # Repair on global-route parasitics
 # Slew and capacitance first, then setup on the worst tenth of the failing
-# endpoints with at most ten passes each, then hold, which the clock-tree
-# stage already repaired and which should find little here. Hold repair may
-# use the HB delay cells, as after the trees. The changed nets
-# are routed again incrementally, so that the guides stored for detailed
-# routing stay whole.
+# endpoints with at most ten passes each, then hold. Hold repair may use the
+# HB delay cells, as after the trees. The changed nets are routed again
+# incrementally, so that the guides stored for detailed routing stay whole.
 
 # Global route as routed
 # The segments and the database let the repair below restart without routing
@@ -22,8 +20,15 @@ source flow/clock_report.tcl
 global_route -start_incremental
 repair_design_helper
 repair_timing_helper -setup -repair_tns 10 -max_passes 10
+# Hold repair first keeps setup, and only what is left may cost setup. On
+# the final revision's route at 3c56042 the first pass met hold with 598
+# buffers and no setup loss. The committed stage, whose hold repair could
+# cost setup from the start, went from -87 ps after setup repair to -217 ps.
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing_helper -hold -allow_setup_violations
+repair_timing_helper -hold
+if {[sta::endpoint_violation_count min] > 0} {
+  repair_timing_helper -hold -allow_setup_violations
+}
 set_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 detailed_placement
 check_placement -verbose
