@@ -85,9 +85,10 @@ repair that was allowed to cost setup. The worst setup slack ends
 100 ps better, but the total is worse, because this trial's slew and setup
 repair ended at -110.0 ps where the stage's had reached -87.4 ps with the
 same commands. Legalization and the incremental route then cost 20 ps of
-setup and brought back 22 ps of hold on 26 endpoints. Neither version is
-ready for detailed routing, and the flow is unchanged until a full stage has
-run with the change.
+setup and brought back 22 ps of hold on 26 endpoints. Neither version is ready for detailed routing.
+From ``845aeaa`` the tree stage and the global-route stage repair hold first
+without cost to setup and let only the misses that remain cost setup. No
+whole stage has run with that change yet.
 
 What is open
 ------------

@@ -174,7 +174,8 @@ Open, with the reasons in `signoff/pending` and the run records:
   setup met hold with 598 buffers and left setup unchanged, where the
   committed stage lost 129 ps of setup after its setup repair, most of it
   to hold repair (`runs/14_global_route_repair.rst`).
-  The flow keeps the old setting until a whole stage has run with the change. There is no detailed route, ECO, routed timing, DRC, LVS or
+  From `845aeaa` both stages repair hold first without cost to setup and
+  let only the misses left cost setup. No stage has run with it yet. There is no detailed route, ECO, routed timing, DRC, LVS or
   sign-off run of a new layout in this commit.
 - Detailed routing of the final revision's global route ran out of memory:
   it reached 44.1 GB in its first iteration at eight threads and the kernel
