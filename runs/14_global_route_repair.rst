@@ -87,12 +87,47 @@ repair ended at -110.0 ps where the stage's had reached -87.4 ps with the
 same commands. Legalization and the incremental route then cost 20 ps of
 setup and brought back 22 ps of hold on 26 endpoints. Neither version is ready for detailed routing.
 From ``845aeaa`` the tree stage and the global-route stage repair hold first
-without cost to setup and let only the misses that remain cost setup. No
-whole stage has run with that change yet.
+without cost to setup and let only the misses that remain cost setup.
+
+The tenth pass ran the tree stage with that change (``make signoff`` from a
+clone of ``35ff282``, placement copied from the eighth pass, eight
+threads). The trees came out as the eighth pass's, and the first hold
+repair met hold alone, so the second did not run::
+
+   [INFO FLW-0406] hold endpoints 3948, setup endpoints 726 before repair
+   [INFO RSZ-0032] Inserted 394 hold buffers.
+   worst slack max 0.07
+   worst slack min 3.82
+   [INFO FLW-0407] hold endpoints 0, setup endpoints 0 after repair
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree stage after repair, SS
+     - Eighth pass (hold may cost setup)
+     - Tenth pass (``845aeaa``)
+   * - Setup WNS (endpoints)
+     - -46.2 ps (10)
+     - +0.07 ps (0)
+   * - Hold WNS (endpoints)
+     - +3.8 ps (0)
+     - +3.8 ps (0)
+   * - Hold buffers
+     - 4,498
+     - 394
+   * - Stage time
+     - 29 minutes
+     - 20.5 minutes
+
+So more than 4,000 of the eighth pass's hold buffers served endpoints that
+hold repair could have met without them. The tenth pass's global route was
+running when this record was written, and the eighth pass's repair on the
+route was stopped in its setup repair, after slew repair (33 minutes, 2,162
+buffers), to leave the machine to it.
 
 What is open
 ------------
 
 The clock detours round bank 0 remain the cause of the setup and hold that
-repair has to recover on the route. The base's stage repair, its detailed
-route and everything after it are still to run.
+repair has to recover on the route. The tenth pass's global route and repair,
+its detailed route and everything after it are still to run.

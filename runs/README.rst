@@ -361,7 +361,7 @@ give the figure.
      - 60% of the array's box at global placement
    * - Eighth pass, global route again (``14_global_route_repair.rst``)
      - ``7367b88`` (hook files as ``b26d5e8``), the eighth pass's tree database
-     - global routing ended without overflow; repair running at the time of the record
+     - global routing ended without overflow; repair stopped after slew repair (2,162 buffers), in favour of the tenth pass
      - -772.0 on the global route before repair
      - -
      - -134.6 ps on 1,955 endpoints before repair
@@ -375,5 +375,14 @@ give the figure.
      - -47.5
      - -22.0 ps on 26 endpoints after the incremental route, +5.0 ps after hold repair
      - none, as routed
+     - -
+     - -
+   * - Tenth pass: hold repair that keeps setup (``14_global_route_repair.rst``)
+     - ``35ff282`` (``845aeaa``), placement copied from the eighth pass
+     - ``make signoff`` from a clone; tree stage ended, global routing running at the time of the record
+     - -4.0 at placement, +0.07 after the tree stage's repair
+     - 0 after the tree stage
+     - +3.8 ps after 394 hold buffers, repair ended
+     - -
      - -
      - -

@@ -64,7 +64,7 @@ floorplan.
 | Setup at placement, `host_clk` (SS) | WNS no worse than -62 ps | no failing endpoint (not read separately in the sixth pass, whose worst endpoint is on `core_clk` at -3.1 ps) | fifth pass | met |
 | Clock skew after the tree (SS, propagated, placement parasitics) | about 60 ps for `core_clk`, 40 ps for `host_clk` | `core_clk` registers 540 to 594 ps (53.5 ps), gated registers 552 to 593 ps, SRAMs 521 to 572 ps, ahead of them by design; `host_clk` 138 to 152 ps (14.0 ps) | sixth pass, `flow/clock_report.tcl` | met at this stage (the fifth pass had 103 ps) |
 | Clock slew after the tree (SS, placement parasitics) | sign-off's 60 ps at TT | at most 51.8 ps at SS on every register and SRAM clock pin, after 7 leaf buffers were copied | sixth pass | met at this stage |
-| Hold after the tree stage (SS and FF, placement parasitics) | no endpoint, no bound hit | 0 endpoints (+4.6 ps) after 4,357 hold buffers, repair ended on its own; setup then -0.3 ps on one endpoint | sixth pass | met at this stage |
+| Hold after the tree stage (SS and FF, placement parasitics) | no endpoint, no bound hit | 0 endpoints (+3.8 ps) after 394 hold buffers, repair ended on its own; setup then +0.07 ps with no failing endpoint | tenth pass, `35ff282` (`runs/14_global_route_repair.rst`) | met at this stage |
 | Global routing | no overflow | none after 29 of 30 passes (1,118 after five, 191 after ten, 53 after fifteen, 11 after twenty, 3 after 25); the fifth pass did not converge, and the ninth, with the read gates fixed, stalled at 416 to 455 tracks after fifteen and twenty passes | sixth pass; `runs/13_ninth_pass.rst` | met on the sixth pass's flow |
 | Timing on the global route (SS) | setup and hold nearly met before detailed routing | before repair setup -772.0 ps, hold -134.6 ps on 1,955 endpoints, registers 562 to 646 ps, gated sinks up to 798 ps with 232 ps of clock slew; no overflow after 18 passes; repair running. The seventh pass's route met hold after repair (+5.0 ps) but its database was lost to DPL-0033 | eighth pass, `runs/14_global_route_repair.rst`; seventh pass | open |
 | Utilization (specification's definition) | 50% | 50.7% at global placement of RTL `0fc4bb3` (23,755 um2 of scan netlist cells over 46,862 um2; sign-off's count 62.1%); 50.1% on the third pass's `6_final.odb` (RTL `80c1d2c`) | `make check-floorplan` on the eighth pass's `gpl.odb`, `7367b88` | met within the check's 1% (outline fixed at RTL freeze) |
@@ -175,7 +175,9 @@ Open, with the reasons in `signoff/pending` and the run records:
   committed stage lost 129 ps of setup after its setup repair, most of it
   to hold repair (`runs/14_global_route_repair.rst`).
   From `845aeaa` both stages repair hold first without cost to setup and
-  let only the misses left cost setup. No stage has run with it yet. There is no detailed route, ECO, routed timing, DRC, LVS or
+  let only the misses left cost setup. On the tenth pass's tree stage that
+  met setup (+0.07 ps) and hold (+3.8 ps) with 394 hold buffers, where the
+  eighth pass's had used 4,498 and left setup at -46.2 ps. There is no detailed route, ECO, routed timing, DRC, LVS or
   sign-off run of a new layout in this commit.
 - Detailed routing of the final revision's global route ran out of memory:
   it reached 44.1 GB in its first iteration at eight threads and the kernel
