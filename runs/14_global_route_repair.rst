@@ -117,7 +117,7 @@ repair met hold alone, so the second did not run::
      - 394
    * - Stage time
      - 29 minutes
-     - 20.5 minutes
+     - 23 minutes
 
 So more than 4,000 of the eighth pass's hold buffers served endpoints that
 hold repair could have met without them. The tenth pass's global route was
