@@ -247,10 +247,9 @@ Open, with the reasons in `signoff/pending` and the run records:
   `62f7aa1` beside the fifth pass, 38 minutes (2,254 s) from `5d1e08d`
   beside the sixth pass, and 32 minutes (1,943 s) from `3c56042` beside the
   seventh pass's repair and the final revision's global route, and
-  28 minutes (1,705 s) from `ba06cf7` beside the ninth pass, against
-  53 minutes for `6932ba5`. `b26d5e8` returns the two hook files that
-  `ba06cf7` changed to their content at `3c56042`, and the other later
-  commits change documents only.
+  28 minutes (1,705 s) from `ba06cf7` beside the ninth pass, 31 minutes
+  (1,885 s) from `2033ebf` beside the tenth pass's global route, against
+  53 minutes for `6932ba5`. The later commits change documents only.
 
 ## Layout of the repository
 
