@@ -120,10 +120,28 @@ repair met hold alone, so the second did not run::
      - 23 minutes
 
 So more than 4,000 of the eighth pass's hold buffers served endpoints that
-hold repair could have met without them. The tenth pass's global route was
-running when this record was written, and the eighth pass's repair on the
+hold repair could have met without them. The eighth pass's repair on the
 route was stopped in its setup repair, after slew repair (33 minutes, 2,162
-buffers), to leave the machine to it.
+buffers), to leave the machine to the tenth pass.
+
+The tenth pass's global route ended without overflow after 17 passes (1,017,
+174 and 7 tracks after 5, 10 and 15) in 42 minutes, with 2,781,053 um of
+wire. Before repair::
+
+   worst slack max -631.26
+   worst slack min -91.79
+   [INFO FLW-0410] hold endpoints 1356, setup endpoints 1542 on the global route before repair
+
+   clock      kind        sinks   min_ps   max_ps   spread max_slew
+   core_clk   register     9499    575.1    740.4    165.2     69.8
+   core_clk   gated       20312    604.9    776.6    171.7    157.8
+   core_clk   macro          16    548.8    694.8    146.0     56.1
+
+Hold starts from fewer and smaller misses than on the eighth pass's route
+(-91.8 ps on 1,356 endpoints against -134.6 ps on 1,955), because its tree
+carries 4,100 fewer hold buffers. Its registers spread wider, 165.2 ps, so
+the clock detours round bank 0 are still there. Its repair was running when
+this record was written.
 
 What is open
 ------------

@@ -379,10 +379,10 @@ give the figure.
      - -
    * - Tenth pass: hold repair that keeps setup (``14_global_route_repair.rst``)
      - ``35ff282`` (``845aeaa``), placement copied from the eighth pass
-     - ``make signoff`` from a clone; tree stage ended, global routing running at the time of the record
-     - -4.0 at placement, +0.07 after the tree stage's repair
+     - ``make signoff`` from a clone; global routing ended, its repair running at the time of the record
+     - -4.0 at placement, +0.07 after the tree stage's repair, -631.3 on the global route before repair
      - 0 after the tree stage
-     - +3.8 ps after 394 hold buffers, repair ended
-     - -
+     - +3.8 ps after 394 hold buffers, repair ended; -91.8 ps on 1,356 endpoints on the global route before repair
+     - none after 17 passes (1,017 after five, 174 after ten, 7 after fifteen)
      - -
      - -
