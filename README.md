@@ -66,7 +66,7 @@ floorplan.
 | Clock slew after the tree (SS, placement parasitics) | sign-off's 60 ps at TT | at most 51.8 ps at SS on every register and SRAM clock pin, after 7 leaf buffers were copied | sixth pass | met at this stage |
 | Hold after the tree stage (SS and FF, placement parasitics) | no endpoint, no bound hit | 0 endpoints (+3.8 ps) after 394 hold buffers, repair ended on its own; setup then +0.07 ps with no failing endpoint | tenth pass, `35ff282` (`runs/14_global_route_repair.rst`) | met at this stage |
 | Global routing | no overflow | none after 29 of 30 passes (1,118 after five, 191 after ten, 53 after fifteen, 11 after twenty, 3 after 25); the fifth pass did not converge, and the ninth, with the read gates fixed, stalled at 416 to 455 tracks after fifteen and twenty passes | sixth pass; `runs/13_ninth_pass.rst` | met on the sixth pass's flow |
-| Timing on the global route (SS) | setup and hold nearly met before detailed routing | before repair setup -772.0 ps, hold -134.6 ps on 1,955 endpoints, registers 562 to 646 ps, gated sinks up to 798 ps with 232 ps of clock slew; no overflow after 18 passes; repair running. The seventh pass's route met hold after repair (+5.0 ps) but its database was lost to DPL-0033 | eighth pass, `runs/14_global_route_repair.rst`; seventh pass | open |
+| Timing on the global route (SS) | setup and hold nearly met before detailed routing | before repair setup -631.3 ps, hold -91.8 ps on 1,356 endpoints, registers 575 to 740 ps, gated sinks up to 777 ps with 158 ps of clock slew; no overflow after 17 passes; repair running (the eighth pass's route read -772.0 ps and -134.6 ps on 1,955 endpoints) | tenth pass, `35ff282`, `runs/14_global_route_repair.rst` | open |
 | Utilization (specification's definition) | 50% | 50.7% at global placement of RTL `0fc4bb3` (23,755 um2 of scan netlist cells over 46,862 um2; sign-off's count 62.1%); 50.1% on the third pass's `6_final.odb` (RTL `80c1d2c`) | `make check-floorplan` on the eighth pass's `gpl.odb`, `7367b88` | met within the check's 1% (outline fixed at RTL freeze) |
 | Die area (sign-off goal) | 73,765 to 73,766 um2 | 73,765.5 um2 (331.56 x 222.48 um) | third pass, `eac93c9` record | met |
 | Floorplan and scan rules (keep-out, pin sides, macro rows, 12 chains) | as specified | all held | same run | met |
