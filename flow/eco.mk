@@ -11,8 +11,8 @@ ECO_ORIGINAL = $(FLOW_RESULTS)/5_2_route_pre_eco.odb
 
 .PHONY: eco do-eco
 
-eco: cts
-	LD_PRELOAD=$(JEMALLOC) $(ORFS) $(ECO_ROUTED)
+eco: grt
+	LD_PRELOAD=$(JEMALLOC) $(ORFS) NUM_CORES=$(DETAILED_ROUTE_THREADS) $(ECO_ROUTED)
 	$(MAKE) --no-print-directory do-eco
 
 # The ECO reads the router's own result, kept as 5_2_route_pre_eco.odb, and

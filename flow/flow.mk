@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 
-.PHONY: synth floorplan gpl place cts route final signoff early check-floorplan check-floorplan-detects picture
+.PHONY: synth floorplan gpl place cts grt route final signoff early check-floorplan check-floorplan-detects picture
 
 synth:
 	$(ORFS) synth
@@ -41,11 +41,18 @@ cts: place
 	$(ORFS) cts
 
 # With glibc's allocator detailed routing grew to 49 GB at eight threads and
-# ran out of memory, so it runs with jemalloc where that is installed.
+# ran out of memory, so it runs with jemalloc where that is installed. With
+# jemalloc it still reached 46.4 GB at eight threads in its first iteration,
+# and its memory grows with its threads, so it runs at six on the 48 GB
+# machine. Global routing and repair keep the flow's eight.
 JEMALLOC := $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
+DETAILED_ROUTE_THREADS ?= 6
 
-route: cts
-	LD_PRELOAD=$(JEMALLOC) $(ORFS) route
+grt: cts
+	$(ORFS) $(FLOW_RESULTS)/5_1_grt.odb
+
+route: grt
+	LD_PRELOAD=$(JEMALLOC) $(ORFS) NUM_CORES=$(DETAILED_ROUTE_THREADS) route
 
 # Fill, the final report with extracted parasitics, and the GDS, on the
 # routed database after the timing ECO (flow/eco.mk)
