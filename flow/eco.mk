@@ -19,10 +19,11 @@ eco: grt
 # writes 5_2_route.odb again, so that fill and the final stages take it as they
 # stand. The copy is renewed only when detailed routing has written a newer
 # database than it, and it is touched after each ECO, so that a repeated ECO
-# starts from the router's result and not from its own.
+# starts from the router's result and not from its own. The ECO ends in a
+# detailed route, so it runs at the router's thread count.
 do-eco:
 	if [ ! -e $(ECO_ORIGINAL) ] || [ $(ECO_ROUTED) -nt $(ECO_ORIGINAL) ]; then \
 	  cp $(ECO_ROUTED) $(ECO_ORIGINAL); \
 	fi
-	LD_PRELOAD=$(JEMALLOC) $(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
+	LD_PRELOAD=$(JEMALLOC) $(ORFS) NUM_CORES=$(DETAILED_ROUTE_THREADS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco
 	touch $(ECO_ORIGINAL)
