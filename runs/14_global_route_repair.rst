@@ -140,12 +140,66 @@ wire. Before repair::
 Hold starts from fewer and smaller misses than on the eighth pass's route
 (-91.8 ps on 1,356 endpoints against -134.6 ps on 1,955), because its tree
 carries 4,100 fewer hold buffers. Its registers spread wider, 165.2 ps, so
-the clock detours round bank 0 are still there. Its repair was running when
-this record was written.
+the clock detours round bank 0 are still there.
+
+The session that ran ``make signoff`` ended during the stage's setup repair,
+after the route had been saved. We ran the rest of the hook on the saved
+route and its segments, at eight threads alone on the machine, with the
+hook's own lines from its first parasitics estimate on
+(``5_1_grt_resume.log``), and wrote ``5_1_grt.odb`` and its SDC as the stage
+does. The hook files were those of ``b5b7433``::
+
+   [INFO RSZ-0038] Inserted 2156 buffers in 1122 nets.
+   Took 1029 seconds: repair_design -verbose -cap_margin 20 -slew_margin 20
+       final |      19 |    1617 |       56 |      1 |    50 |    +0.0% |  -82.428 |    -2649.4 |     -770.9 |     56 | u_automata.row\[497\]$_DFF_P_/D
+   Took 1035 seconds: repair_timing ... -setup -repair_tns 10 -max_passes 10 -verbose
+   [INFO RSZ-0046] Found 2191 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1092 hold buffers.
+   Took 1408 seconds: repair_timing ... -hold -verbose
+   tns max -3678.63
+   worst slack max -83.05
+   worst slack min -50.04
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tenth pass's route, SS
+     - Setup WNS (ps)
+     - Setup TNS (ns)
+     - Hold WNS (ps)
+   * - Before repair
+     - -631.3
+     - not read
+     - -91.8 (1,356 endpoints)
+   * - After slew and bounded setup repair
+     - -82.4 (56 endpoints)
+     - -0.8 at the endpoints
+     - not read
+   * - After hold repair without ``-allow_setup_violations``
+     - not read
+     - not read
+     - +5.0
+   * - After legalization and the incremental route
+     - -83.1
+     - -3.7
+     - -50.0
+
+The first hold repair met hold alone, so the one that may cost setup did not
+run. Legalization and the incremental route brought back a hold miss of
+-50.0 ps. The stage reports the worst slack only, so the number of those
+endpoints is not known at this stage. The registers then spread over
+148.2 ps (571.8 to 720.0 ps).
+
+With the worst setup slack at -83 ps and a total of -3.7 ns, against
+-117.6 ps and -47.5 ns in the final's trial above, we took this route to
+detailed routing. The flow's scripted ECO after detailed routing repairs
+setup and hold on extracted parasitics, and on this kit setup has come out
+better after detailed routing than on the global route.
 
 What is open
 ------------
 
 The clock detours round bank 0 remain the cause of the setup and hold that
-repair has to recover on the route. The tenth pass's global route and repair,
-its detailed route and everything after it are still to run.
+repair has to recover on the route. The tenth pass's detailed route and
+everything after it are still to run. The hold miss that the incremental
+route brings back is not traced to its endpoints.

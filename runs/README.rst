@@ -379,10 +379,10 @@ give the figure.
      - -
    * - Tenth pass: hold repair that keeps setup (``14_global_route_repair.rst``)
      - ``35ff282`` (``845aeaa``), placement copied from the eighth pass
-     - ``make signoff`` from a clone; global routing ended, its repair running at the time of the record
-     - -4.0 at placement, +0.07 after the tree stage's repair, -631.3 on the global route before repair
-     - 0 after the tree stage
-     - +3.8 ps after 394 hold buffers, repair ended; -91.8 ps on 1,356 endpoints on the global route before repair
+     - ``make signoff`` from a clone; the global-route stage's repair ended on the saved route (``5_1_grt_resume.log``)
+     - -4.0 at placement, +0.07 after the tree stage's repair, -631.3 on the global route before repair, -83.1 at the stage's end
+     - 0 after the tree stage; -3.7 at the global-route stage's end
+     - +3.8 ps after 394 hold buffers, repair ended; -91.8 ps on 1,356 endpoints on the global route before repair, +5.0 after 1,092 hold buffers, -50.0 after legalization and the incremental route
      - none after 17 passes (1,017 after five, 174 after ten, 7 after fifteen)
      - -
      - -
