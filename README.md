@@ -182,8 +182,9 @@ Open, with the reasons in `signoff/pending` and the run records:
 - Detailed routing of the final revision's global route ran out of memory:
   it reached 44.1 GB in its first iteration at eight threads and the kernel
   stopped it at 46.4 GB, on a 47 GB machine (`runs/12_eighth_pass.rst`). The
-  third pass's router had peaked at 26.6 GB. Detailed routing has to run
-  alone, or at fewer threads.
+  third pass's router had peaked at 26.6 GB. From `ed850b9` detailed
+  routing and the ECO run at six threads (`DETAILED_ROUTE_THREADS`), and
+  the other stages at eight.
 - Every routed figure (slew, DRC, LVS, routing rules, routed setup and hold)
   is still the third pass's, on a layout with 44,670 router violations.
 - The flow's ECO stage (`make eco`, `flow/eco.tcl`) has not yet run to its
