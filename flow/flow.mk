@@ -42,9 +42,12 @@ cts: place
 
 # With glibc's allocator detailed routing grew to 49 GB at eight threads and
 # ran out of memory, so it runs with jemalloc where that is installed. With
-# jemalloc it still reached 46.4 GB at eight threads in its first iteration,
-# and its memory grows with its threads, so it runs at six on the 48 GB
-# machine. Global routing and repair keep the flow's eight.
+# jemalloc it still reached 46.4 GB at eight threads in its first iteration.
+# Fewer threads do not lower that peak (at six, 19.2 and 31.7 GB at 10% and
+# 20% of the first iteration, against 20.0 and 32.8 GB at eight), so the
+# machine needs swap beyond its 47 GB. The router and the ECO stay pinned at
+# six threads, the count of the runs in the records. Global routing and
+# repair keep the flow's eight.
 JEMALLOC := $(wildcard /usr/lib/x86_64-linux-gnu/libjemalloc.so.2)
 DETAILED_ROUTE_THREADS ?= 6
 
