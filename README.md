@@ -186,9 +186,8 @@ Open, with the reasons in `signoff/pending` and the run records:
   that peak (the tenth pass's router at six threads read 19.2 and 31.7 GB
   at 10% and 20% of its first iteration, against 20.0 and 32.8 GB at
   eight), so detailed routing needs swap on a 47 GB machine. The tenth
-  pass ran with a 24 GB swap file. From `ed850b9` detailed routing and the ECO
-  run at six threads (`DETAILED_ROUTE_THREADS`), and the other stages at
-  eight.
+  pass ran with a 24 GB swap file. Detailed routing and the ECO run at
+  twelve threads (`DETAILED_ROUTE_THREADS`), and the other stages at eight.
 - Every routed figure (slew, DRC, LVS, routing rules, routed setup and hold)
   is still the third pass's, on a layout with 44,670 router violations.
 - The flow's ECO stage (`make eco`, `flow/eco.tcl`) has not yet run to its
