@@ -386,3 +386,21 @@ give the figure.
      - none after 17 passes (1,017 after five, 174 after ten, 7 after fifteen)
      - -
      - -
+   * - Tenth pass, detailed route at six threads (``15_tenth_pass_detailed_route.rst``)
+     - clone of ``35ff282`` with ``b366b70``'s flow files, from the tenth pass's ``5_1_grt.odb``
+     - first iteration of detailed routing (107 minutes, 45.2 GB and up to 10 GB of swap), then stopped for a run at twelve threads
+     - -83.1 at the global-route stage's end
+     - -3.7 at the global-route stage's end
+     - -50.0 ps at the global-route stage's end
+     - none
+     - 180,748 router violations after the first iteration
+     - -
+   * - Final revision on the flow of ``845aeaa`` (``15_tenth_pass_detailed_route.rst``)
+     - clone of ``d5c90c8``, the final's placement at ``3c56042``
+     - tree stage and global-route stage
+     - -39.2 after the tree stage, -469.0 on the global route before repair, -175.4 after its setup repair, -650.7 at the stage's end
+     - -144.6 at the stage's end
+     - +3.8 ps after 4,415 hold buffers at the tree stage; -110.4 ps on 357 endpoints before the route's repair, -54.5 ps on 120 at the stage's end
+     - none after 16 passes
+     - -
+     - -
