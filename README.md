@@ -27,7 +27,11 @@ congestion over bank 0 to the queue array's read gates, which the placer
 leaves 21 um from their flops, and the ninth (`runs/13_ninth_pass.rst`)
 fixed them under their slots, which helped placement but made the global
 route stall after the tree stage, so the flow is back to the sixth pass's
-arrangement. A packer with three chunk reads a cycle, which closes the
+arrangement. The tenth pass (`runs/14_global_route_repair.rst`,
+`runs/15_tenth_pass_detailed_route.rst`) repairs hold first without cost to
+setup, ended its global-route stage at setup -83.1 ps and went on to
+detailed routing, which had not ended when this commit was made. A packer
+with three chunk reads a cycle, which closes the
 backlog rate case in the bench, was merged and then reverted, because its
 netlist fills 53.7% of the fixed outline against 50% (branch `packer3`, see
 the open items). `signoff/pending` lists each miss.
@@ -66,7 +70,8 @@ floorplan.
 | Clock slew after the tree (SS, placement parasitics) | sign-off's 60 ps at TT | at most 51.8 ps at SS on every register and SRAM clock pin, after 7 leaf buffers were copied | sixth pass | met at this stage |
 | Hold after the tree stage (SS and FF, placement parasitics) | no endpoint, no bound hit | 0 endpoints (+3.8 ps) after 394 hold buffers, repair ended on its own; setup then +0.07 ps with no failing endpoint | tenth pass, `35ff282` (`runs/14_global_route_repair.rst`) | met at this stage |
 | Global routing | no overflow | none after 29 of 30 passes (1,118 after five, 191 after ten, 53 after fifteen, 11 after twenty, 3 after 25); the fifth pass did not converge, and the ninth, with the read gates fixed, stalled at 416 to 455 tracks after fifteen and twenty passes | sixth pass; `runs/13_ninth_pass.rst` | met on the sixth pass's flow |
-| Timing on the global route (SS) | setup and hold nearly met before detailed routing | before repair setup -631.3 ps, hold -91.8 ps on 1,356 endpoints, registers 575 to 740 ps, gated sinks up to 777 ps with 158 ps of clock slew; no overflow after 17 passes; repair running (the eighth pass's route read -772.0 ps and -134.6 ps on 1,955 endpoints) | tenth pass, `35ff282`, `runs/14_global_route_repair.rst` | open |
+| Timing on the global route (SS) | setup and hold nearly met before detailed routing | no overflow after 17 passes; before repair setup -631.3 ps, hold -91.8 ps on 1,356 endpoints, registers 575 to 740 ps; at the stage's end setup -83.1 ps (TNS -3.7 ns), hold -50.0 ps after legalization and the incremental route, registers 572 to 720 ps | tenth pass, `35ff282` with the hook files of `b5b7433`, `runs/14_global_route_repair.rst` | open; taken to detailed routing |
+| Detailed routing | to the router's own end, no iteration cap | 180,748 violations after the first iteration (107 minutes at six threads, 45.2 GB); run again at twelve threads and not ended when this commit was made | tenth pass, `runs/15_tenth_pass_detailed_route.rst` | open |
 | Utilization (specification's definition) | 50% | 50.7% at global placement of RTL `0fc4bb3` (23,755 um2 of scan netlist cells over 46,862 um2; sign-off's count 62.1%); 50.1% on the third pass's `6_final.odb` (RTL `80c1d2c`) | `make check-floorplan` on the eighth pass's `gpl.odb`, `7367b88` | met within the check's 1% (outline fixed at RTL freeze) |
 | Die area (sign-off goal) | 73,765 to 73,766 um2 | 73,765.5 um2 (331.56 x 222.48 um) | third pass, `eac93c9` record | met |
 | Floorplan and scan rules (keep-out, pin sides, macro rows, 12 chains) | as specified | all held | same run | met |
@@ -97,6 +102,7 @@ The final revision's figures, from its own runs before it was merged
 | Setup at placement, `core_clk` (SS) | WNS no worse than -47 ps, as the base | -45.0 ps (TNS -5.7 ns) after detailed placement and bounded repair, from -297.3 ps before repair, worst at the record buffer's `read_span`; the A1 row registers, which missed by 139.9 ps on the three-lookup chain (`76b6e56`), are no longer the worst | same run | met |
 | Tree stage (SS, placement parasitics) | as the base | `core_clk` registers 574.3 to 633.5 ps (59.2 ps), gated 557.7 to 634.6 ps, SRAMs 483.2 to 599.6 ps; `host_clk` 137.6 to 148.4 ps; clock slew at most 60.6 ps; hold +3.8 ps after 4,415 buffers, setup -39.2 ps on 723 endpoints | `make cts VARIANT=final` from a clone of `3c56042` | met but for 0.6 ps of clock slew |
 | Global routing and its timing (SS) | no overflow; setup and hold nearly met | no overflow after 17 passes (40 minutes, 2,799,681 um); before repair setup -434.7 ps (3,402 endpoints), hold -66.3 ps (941 endpoints), registers 608.1 to 692.2 ps, clock slew up to 211.6 ps on gated sinks; after slew, bounded setup and hold repair setup -87.4 ps and hold +3.0 ps, but after legalization and the incremental route the stage ended at setup -216.6 ps (TNS -27.6 ns) and hold -20.6 ps, with gated clock slew up to 230.0 ps | same run, stage ended in 2 h 48 min | open |
+| Global routing and its timing on the flow of `845aeaa` (SS) | as above | no overflow after 16 passes (32 minutes, 2,796,970 um); before repair setup -469.0 ps, hold -110.4 ps on 357 endpoints, registers 603 to 783 ps; at the stage's end setup -650.7 ps (TNS -144.6 ns) and hold -54.5 ps, from delay cells that hold repair put behind a detoured clock leaf | tree and global-route stages from the final's placement at `3c56042`, clone of `d5c90c8`, `runs/15_tenth_pass_detailed_route.rst` | open |
 
 ## Tools
 
