@@ -148,3 +148,17 @@ detours on the route are again the cause, here through hold repair rather
 than directly. With 2,471 setup and 120 hold endpoints failing
 (``[INFO FLW-0490] hold endpoints 120, setup endpoints 2471``), the final's
 route is not ready for detailed routing.
+
+Clock nets on the upper layers
+------------------------------
+
+The flow leaves clock nets on M2 to M7 with the signals. As a first trial
+against the detours, we routed the tenth pass's tree database again with
+``set_routing_layers -signal M2-M7 -clock M4-M7`` ahead of the flow's own
+``pin_access`` and ``global_route`` (``diag_clocklayers.log``, three
+threads, beside the router). The router reported the 4,027 clock nets, but
+its congestion reports after five and ten passes (763 and 159 entries) were
+identical, line for line, to those of the tenth pass's own route, so the
+clock layer range changed nothing in this router. We stopped the run after
+eleven passes. Keeping the clock nets out of the congested tracks over
+bank 0 needs another means.
