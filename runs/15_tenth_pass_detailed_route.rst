@@ -69,7 +69,32 @@ to us. We stopped it after its first iteration
 and started the router again from the same ``5_1_grt.odb`` at twelve threads
 (``d7da1ff``), leaving three cores to the rest. At twelve threads a tenth of
 the first iteration took 4.7 minutes against 7.8 at six, with the same
-memory (20.4 and 33.1 GB at 10% and 20%).
+memory (20.4 and 33.1 GB at 10% and 20%). The first iteration ended with
+the same 180,748 violations in 58 minutes, and the second in 66::
+
+   [INFO DRT-0199]   Number of violations = 61890.
+   Short                0   4254    312   3721     59   2653     58    465      8    100      2      9
+   eolKeepOut           0  12211      0   6012      0   7585      0   1452      0    228      0     15
+   [INFO DRT-0267] cpu time = 11:08:51, elapsed time = 01:05:54, memory = 4009.80 (MB), peak = 47748.19 (MB)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Detailed route, tenth pass
+     - Six threads
+     - Twelve threads
+   * - First iteration
+     - 180,748 violations, 107 minutes
+     - 180,748 violations, 58 minutes
+   * - Second iteration
+     - stopped
+     - 61,890 violations, 66 minutes
+   * - Peak memory
+     - 45.2 GB and up to 10 GB of swap
+     - 47.7 GB
+
+The third iteration was running when this record was written. The router's
+later iterations and everything after it are still to run.
 
 The final revision on the same flow
 -----------------------------------
