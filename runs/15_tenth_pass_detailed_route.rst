@@ -89,11 +89,15 @@ the same 180,748 violations in 58 minutes, and the second in 66::
    * - Second iteration
      - stopped
      - 61,890 violations, 66 minutes
+   * - Third iteration
+     - -
+     - 55,773 violations, 49 minutes
    * - Peak memory
      - 45.2 GB and up to 10 GB of swap
      - 47.7 GB
 
-The third iteration was running when this record was written. The router's
+The fourth iteration, the first that reroutes only nets near violations,
+was running when this record was written and had reached 43,266 at 30%. The router's
 later iterations and everything after it are still to run.
 
 The final revision on the same flow

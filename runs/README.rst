@@ -393,7 +393,7 @@ give the figure.
      - -3.7 at the global-route stage's end
      - -50.0 ps at the global-route stage's end
      - none
-     - 180,748 router violations after the first iteration; at twelve threads the same, then 61,890 after the second
+     - 180,748 router violations after the first iteration; at twelve threads the same, then 61,890 after the second and 55,773 after the third
      - -
    * - Final revision on the flow of ``845aeaa`` (``15_tenth_pass_detailed_route.rst``)
      - clone of ``d5c90c8``, the final's placement at ``3c56042``
