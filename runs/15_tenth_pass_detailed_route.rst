@@ -96,9 +96,8 @@ the same 180,748 violations in 58 minutes, and the second in 66::
      - 45.2 GB and up to 10 GB of swap
      - 47.7 GB
 
-The fourth iteration, which runs about twice as fast as the third,
-was running when this record was written and had reached 43,266 at 30%. The router's
-later iterations and everything after it are still to run.
+The next iterations converge fast. The fourth left 9,274 violations and
+the fifth 3,813, and the sixth was running when this record was written.
 
 The final revision on the same flow
 -----------------------------------
