@@ -98,6 +98,7 @@ the same 180,748 violations in 58 minutes, and the second in 66::
 
 The next iterations converge fast. The fourth left 9,274 violations and
 the fifth 3,813, and the sixth was running when this record was written.
+The router's end, the ECO, fill, extraction and sign-off are still to run.
 
 The final revision on the same flow
 -----------------------------------
