@@ -96,8 +96,9 @@ the same 180,748 violations in 58 minutes, and the second in 66::
      - 45.2 GB and up to 10 GB of swap
      - 47.7 GB
 
-The next iterations converge fast. The fourth left 9,274 violations and
-the fifth 3,813, and the sixth was running when this record was written.
+The next iterations converge fast. The fourth to the eleventh left 9,274,
+3,813, 2,192, 1,340, 892, 609, 449 and 176 violations, and the twelfth was
+running when this record was written.
 The router's end, the ECO, fill, extraction and sign-off are still to run.
 
 The final revision on the same flow
