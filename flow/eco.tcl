@@ -18,10 +18,29 @@ proc drop_extraction {} {
   }
 }
 
+# RCX rewrites every routed wire in its own order and drops the router's
+# patches, and the router then reads those nets as broken. Each wire is kept
+# as the net's global wire during extraction and put back after it.
 proc extract_at_corners {spef} {
+  set block [ord::get_db_block]
   drop_extraction
+  set routed {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      [odb::dbWire_create $net 1] append $wire
+      lappend routed $net
+    }
+  }
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
+  drop_extraction
+  foreach net $routed {
+    odb::dbWire_destroy [$net getWire]
+    set kept [$net getGlobalWire]
+    [odb::dbWire_create $net 0] append $kept
+    odb::dbWire_destroy $kept
+  }
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
@@ -115,7 +134,10 @@ repair_design -verbose
 # (SETUP_SLACK_MARGIN) and endpoint share (TNS_END_PERCENT). Hold comes last,
 # so that sizing for setup does not undo it, and is bounded by a buffer share.
 # The resizer stops at that share with an error, which is caught here.
-repair_timing_helper -setup -max_passes $::env(ECO_SETUP_PASSES)
+# Setup repair only sizes cells. On a routed database its buffering moves stop
+# the run (RSZ-0074, GRT-0013), and a pin swap leaves the extracted parasitics
+# on the wrong pins.
+repair_timing_helper -setup -max_passes $::env(ECO_SETUP_PASSES) -sequence vt_swap,sizeup
 if {[catch {repair_timing_helper -hold -max_buffer_percent $::env(ECO_HOLD_BUFFER_PERCENT)} message]} {
   utl::warn FLW 502 "hold repair stopped: $message"
 }

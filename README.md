@@ -197,8 +197,14 @@ Open, with the reasons in `signoff/pending` and the run records:
 - Every routed figure (slew, DRC, LVS, routing rules, routed setup and hold)
   is still the third pass's, on a layout with 44,670 router violations.
 - The flow's ECO stage (`make eco`, `flow/eco.tcl`) has not yet run to its
-  end on any layout. `make signoff` calls it between detailed routing and
-  fill from `a7a3c2f` on, so the next whole run is its first.
+  end on this design. `make signoff` calls it between detailed routing and
+  fill from `a7a3c2f` on, so the next whole run is its first here. On the
+  flow's small `gcd` example with a shortened clock, the script as it stood
+  stopped in setup repair (RSZ-0074), and extraction rewrote the routed
+  wires so that the router then found broken nets. From `ECO_FIX` setup
+  repair only sizes cells, and each wire is kept during extraction and put
+  back after it; with that the script ran to its end there (38 hold buffers,
+  76 nets routed again, no router violation left).
 - The backlog case with one short record a chunk reads 945 chunks per kcycle
   once the descriptor queue has filled (bench's rate run, 24 rounds and then
   8 measured). The packer ends at most two of these records a cycle, and the
