@@ -201,7 +201,7 @@ Open, with the reasons in `signoff/pending` and the run records:
   fill from `a7a3c2f` on, so the next whole run is its first here. On the
   flow's small `gcd` example with a shortened clock, the script as it stood
   stopped in setup repair (RSZ-0074), and extraction rewrote the routed
-  wires so that the router then found broken nets. From `ECO_FIX` setup
+  wires so that the router then found broken nets. From `32694d9` setup
   repair only sizes cells, and each wire is kept during extraction and put
   back after it; with that the script ran to its end there (38 hold buffers,
   76 nets routed again, no router violation left).
