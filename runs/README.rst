@@ -404,3 +404,12 @@ give the figure.
      - none after 16 passes
      - -
      - -
+   * - Tenth pass, detailed route again (``16_tenth_pass_route_end.rst``)
+     - clone of ``35ff282`` with ``d7da1ff``'s flow files, from the tenth pass's ``5_1_grt.odb``
+     - detailed routing at twelve threads, 43 iterations when recorded
+     - -83.1 at the global-route stage's end
+     - -3.7 at the global-route stage's end
+     - -50.0 ps at the global-route stage's end
+     - none
+     - 1 router violation from the sixteenth iteration on (a short to VDD on M3), from 180,748 after the first
+     - -

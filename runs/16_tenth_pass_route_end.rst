@@ -1,0 +1,123 @@
+Tenth pass detailed route to one violation, and the ECO script
+==============================================================
+
+The tenth pass's detailed route (``15_tenth_pass_detailed_route.rst``) had
+not ended when its machine session stopped, in its twelfth iteration, so no
+``5_2_route.odb`` was written. We started ``make signoff`` again in the same
+clone, from the same ``5_1_grt.odb``, at twelve threads with the 24 GB swap
+file in place. While it ran, we tried the flow's ECO script on a small design,
+found that it could not have run to its end, and fixed it before the router
+reached it.
+
+Detailed routing
+----------------
+
+The router repeats its work exactly. Each iteration left the same count of
+violations as in the earlier run, and the first three were faster than then
+(53, 57 and 46 minutes against 58, 66 and 49), where the earlier run had the
+final revision's stages beside it. The peak was 47.8 GB, with about 4 GB in
+swap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iterations
+     - Violations after each
+     - Minutes each
+   * - 0 to 2
+     - 180,748, 61,890, 55,773
+     - 53, 57, 46
+   * - 3 to 5
+     - 9,274, 3,813, 2,192
+     - 26, 12, 6
+   * - 6 to 11
+     - 1,340, 892, 609, 449, 176, 85
+     - 3 to 6
+   * - 12 to 15 (guides tiles)
+     - 43, 32, 31, 31
+     - 1 to 3
+   * - 16 (stubborn tiles)
+     - 1
+     - 13
+   * - 17 to 42
+     - 1
+     - under 3 each
+
+The one violation left from the sixteenth iteration on is a short between a
+signal net and the supply on M3::
+
+   violation type: Short
+           srcs: net:_012589_ net:VDD
+           bbox = (121.4070, 190.3330) - (121.4100, 190.3670) on Layer M3
+
+The router then kept cycling through its optimization, guides and stubborn
+iterations without clearing it. The 43rd iteration (stubborn tiles) reached
+90% in 10 minutes, and its last region then ran on one thread for more than
+half an hour.
+
+The ECO script
+--------------
+
+``make signoff`` runs ``flow/eco.tcl`` on the router's database before fill.
+That script had only run up to its incremental global route, on the third
+pass's layout. We ran the rest on the flow's small ``gcd`` example, routed
+with this design's cell restrictions, layers and routing hook at three
+threads, with its clock shortened so that there was something to repair.
+As it stood, the script failed in two places:
+
+* Setup repair stopped the run. On a routed database the resizer's
+  buffering moves read global routes that the loaded database does not hold::
+
+     [ERROR RSZ-0074] Failed to build tree from global routes for pin
+     'dpath.b_reg.out\[0\]$_DFFE_PP_/QN' and net '_004_' ... found route to 1 pins, expected 2
+
+  With the routes made available, a later pass failed on a buffer that an
+  earlier pass had removed (GRT-0013), and pin swaps left the extracted
+  parasitics on the wrong pins.
+* Extraction broke the routing. ``extract_parasitics`` writes every routed
+  wire back in its own order and drops the router's patches, and dropping
+  the parasitics does not restore them. The router then found 23 broken nets
+  and stopped with a segmentation fault. Extraction followed by
+  ``detailed_route`` on an unchanged database left 5,857 violations, where
+  ``detailed_route`` alone left 6.
+
+From ``32694d9`` the script keeps each routed wire as its net's global wire
+while it extracts and puts it back afterwards, and its setup repair only
+swaps threshold voltages and sizes cells up. On ``gcd`` with a 660 ps clock
+and 40 ps of hold uncertainty, it then ran to its end in 64 seconds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``5_2_eco.rpt`` on ``gcd``
+     - Before
+     - After
+   * - Setup WNS, slow (ps)
+     - -25.5
+     - -26.6
+   * - Hold WNS and TNS, slow (ps)
+     - -23.2 and -399.1
+     - +3.8 and 0
+   * - Hold WNS and TNS, fast (ps)
+     - -3.3 and -18.1
+     - +5.5 and 0
+   * - Router violations
+     - 0
+     - 0
+   * - Cells added, nets routed again
+     -
+     - 38 and 76
+
+On ``gcd`` the script has two weaknesses that this design may meet. Detailed
+placement of the new cells with every other cell held in place can fail
+(DPL-0036 at 87% utilization), and the script does not catch that. And
+slew repair on the extracted database, given an artificial 25 ps slew
+limit, grew to 20 GB in 19 minutes without ending.
+
+Not run yet
+-----------
+
+The router's end, the ECO on this design, fill, extraction and the whole
+sign-off run had not run when this record was written, so this layout has
+no routed timing, DRC, LVS or IR figure yet. The short to VDD would fail
+LVS if the router leaves it.
