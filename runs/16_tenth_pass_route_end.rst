@@ -51,9 +51,28 @@ signal net and the supply on M3::
            bbox = (121.4070, 190.3330) - (121.4100, 190.3670) on Layer M3
 
 The router then kept cycling through its optimization, guides and stubborn
-iterations without clearing it. The 43rd iteration (stubborn tiles) reached
-90% in 10 minutes, and its last region then ran on one thread for more than
-half an hour.
+iterations without clearing it. Most took under three minutes, but the 43rd
+(stubborn tiles) took 44 minutes, 34 of them on one thread in its last
+region.
+
+We read the place of the short from the global-route database
+(``short.log``, one thread). The net ``_012589_`` joins the ``QN`` of
+``u_recbuf.queue_bank[0].slot[42].span[19]`` to the ``SI`` of
+``slot[42].span[20]`` and to an ``OA22x2`` input, in bank 0's queue array.
+The other shape is the M3 landing of a VDD via stack from the M2 rail to
+the M5 stripe at x 121.39 to 121.51 um. The power grid puts such a landing,
+90 by 34 nm, at every rail under every M5 stripe, so each stripe chops
+the M3 tracks below it every 0.54 um. The net's guide keeps its M3 wire in
+the gcell column from x 120.84 to 121.41 um, whose east edge meets the
+landing::
+
+   VDD M3 121407 190333 121497 190367     (landing, in nm)
+   guide M3 120840 189810 121410 190950   (net _012589_)
+
+The router has no room to leave the guide there, so the short stays. A
+fix has to change either the guide (a global route that keeps such nets out
+of the stripe's column) or the grid's landings, and we have not tried
+either yet.
 
 The ECO script
 --------------
@@ -117,7 +136,13 @@ limit, grew to 20 GB in 19 minutes without ending.
 Not run yet
 -----------
 
-The router's end, the ECO on this design, fill, extraction and the whole
-sign-off run had not run when this record was written, so this layout has
-no routed timing, DRC, LVS or IR figure yet. The short to VDD would fail
-LVS if the router leaves it.
+The router was in its 46th iteration, of at most 64, when this record was
+written. Its end, the ECO on this design, fill, extraction and the whole
+sign-off run had not run, so this layout has no routed timing, DRC, LVS or
+IR figure yet. The short to VDD would fail LVS if the router leaves it.
+
+The whole detailed route, from the global route to the router's end, takes
+longer than one machine session here: four and a half hours to the
+sixteenth iteration, and then up to 48 more iterations on the one short,
+some of them taking most of an hour. The router writes no database until it
+ends, so a stopped run leaves nothing to resume from.
