@@ -69,7 +69,8 @@ landing::
    VDD M3 121407 190333 121497 190367     (landing, in nm)
    guide M3 120840 189810 121410 190950   (net _012589_)
 
-The router has no room to leave the guide there, so the short stays. A
+The router did not find another way for that wire in 30 iterations, so
+the short stayed. A
 fix has to change either the guide (a global route that keeps such nets out
 of the stripe's column) or the grid's landings, and we have not tried
 either yet.
