@@ -129,8 +129,8 @@ lands under `build/`.
 Other targets: `make cases` regenerates the vectors; `make synth`,
 `make floorplan`, `make gpl`, `make place`, `make cts`, `make route` and
 `make final` run the flow stage by stage; `make eco` repairs the routed
-database and routes the changed nets again (`flow/eco.tcl`, not yet run to
-its end), and `make final` runs it ahead of fill; `make own-checks` runs the project's own checks (scan shift,
+database and routes the changed nets again (`flow/eco.tcl`, run to its end
+so far only on the flow's `gcd` example), and `make final` runs it ahead of fill; `make own-checks` runs the project's own checks (scan shift,
 four-state reset, SLVT share, verdict latency, pin and macro positions) and
 `make own-checks-detects` runs each on its planted fault; `make signoff`
 builds to GDS and runs the whole sign-off and the own checks, which takes
