@@ -69,8 +69,12 @@ landing::
    VDD M3 121407 190333 121497 190367     (landing, in nm)
    guide M3 120840 189810 121410 190950   (net _012589_)
 
-The router did not find another way for that wire in 30 iterations, so
-the short stayed. A
+M3 tracks lie every 36 nm at x = 9 + 36k nm, so the wire on the track at
+x 121.401 um overlaps the landing by 3 nm. In that gcell column the VDD
+landing and the VSS landings of the stripe beside it cut 5 of the 16 M3
+tracks at the rail rows, in the queue array's congested area. The router
+did not find another way for that wire in 30 iterations, so the short
+stayed. A
 fix has to change either the guide (a global route that keeps such nets out
 of the stripe's column) or the grid's landings, and we have not tried
 either yet.
