@@ -106,9 +106,15 @@ export POST_GLOBAL_ROUTE_TCL   = flow/route_repair.tcl
 
 # Routing
 # M1 carries the cells' pins and rails, so signal routing starts on M2.
-# Detailed routing runs to the router's own end.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Detailed routing stops after iteration 16 and writes its database, and the
+# ECO's detailed route then goes on from it to the router's own end. The
+# router writes nothing until it ends, and on this design its iterations 0
+# to 16 take over four hours and can leave a short that later iterations
+# only circle, so the database is saved once the violations are down to a few.
+export DETAILED_ROUTE_END_ITERATION = 16
 
 # Reports
 export PRE_FINAL_REPORT_TCL  = flow/layer_rc.tcl

@@ -77,6 +77,23 @@ dict for {name value} $before {
   puts [format "ECO before: %-28s %12s" $name $value]
 }
 
+# Router violations before the ECO, from the routing stage's report
+# The routing stage stops before the router's end (DETAILED_ROUTE_END_ITERATION),
+# so the ECO routes whenever that report is missing or lists a violation.
+set violations_before n/a
+if {[file exists $::env(REPORTS_DIR)/5_route_drc.rpt]} {
+  set violations_before 0
+  set channel [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+  while {[gets $channel line] >= 0} {
+    if {[string match "violation type:*" $line]} {
+      incr violations_before
+    }
+  }
+  close $channel
+}
+set routed_clean [expr {$violations_before eq "0"}]
+puts [format "ECO before: %-28s %12s" "router violations" $violations_before]
+
 # Nothing to fix
 set failing {}
 dict for {name value} $before {
@@ -86,8 +103,11 @@ dict for {name value} $before {
     lappend failing $name
   }
 }
+if {!$routed_clean} {
+  lappend failing "router violations"
+}
 if {![llength $failing]} {
-  report_lines [concat {"ECO: timing, slew and capacitance are met, 5_2_route.odb is left unchanged"} \
+  report_lines [concat {"ECO: timing, slew, capacitance and the route are clean, 5_2_route.odb is left unchanged"} \
     [lmap {name value} $before {format "%-28s %12s" $name $value}]]
   exit
 }
@@ -162,7 +182,7 @@ foreach name [dict keys $masters_before] {
   }
 }
 utl::info FLW 503 "repair added $added cells, removed $removed and resized $resized"
-if {$added + $removed + $resized == 0} {
+if {$added + $removed + $resized == 0 && $routed_clean} {
   report_lines [list "ECO: repair changed no cell, 5_2_route.odb is left unchanged"]
   exit
 }
@@ -209,9 +229,10 @@ global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # Detailed routing
-# Arguments as in the flow's detailed routing stage. On a routed database the
-# router routes the nets without wires first and leaves routed nets alone in
-# its first iterations.
+# Arguments as in the flow's detailed routing stage, but for its last
+# iteration: this route goes on to the router's own end. On a routed database
+# the router routes the nets without wires first and leaves routed nets alone
+# in its first iterations.
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
   set route_args $::env(DETAILED_ROUTE_ARGS)
 } else {
@@ -223,26 +244,12 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
   append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
   append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
   append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
   lappend route_args -verbose 1
 }
 detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt {*}$route_args
 set violations_after [drt::detailed_route_num_drvs]
 if {![design_is_routed]} {
   error "Design has unrouted nets."
-}
-
-# Router violations before the ECO, from the routing stage's report
-set violations_before n/a
-if {[file exists $::env(REPORTS_DIR)/5_route_drc.rpt]} {
-  set violations_before 0
-  set channel [open $::env(REPORTS_DIR)/5_route_drc.rpt]
-  while {[gets $channel line] >= 0} {
-    if {[string match "violation type:*" $line]} {
-      incr violations_before
-    }
-  }
-  close $channel
 }
 
 extract_at_corners $::env(OBJECTS_DIR)/5_2_eco_after.spef

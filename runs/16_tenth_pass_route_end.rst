@@ -138,6 +138,30 @@ placement of the new cells with every other cell held in place can fail
 slew repair on the extracted database, given an artificial 25 ps slew
 limit, grew to 20 GB in 19 minutes without ending.
 
+A saved database before the router's end
+----------------------------------------
+
+From the commit after this record's first version, the flow's detailed
+route stops after iteration 16 (``DETAILED_ROUTE_END_ITERATION``) and
+writes ``5_2_route.odb``, and the ECO then routes from that database to the
+router's own end, whenever the routing stage's report lists a violation,
+even with timing met. On this run iteration 16 ended with the one short,
+about 4 hours 20 minutes after the start, so a run stopped later still
+leaves a routed database to go on from. We tried the two paths of the
+changed ECO on ``gcd``. Routed to iteration 0 only (32 violations) with a
+relaxed clock, the ECO repaired nothing, routed on and ended with none::
+
+   ECO before: router violations                      32
+   [INFO FLW-0501] ECO repairs router violations
+   [INFO FLW-0503] repair added 0 cells, removed 0 and resized 0
+   [INFO DRT-0199]   Number of violations = 33.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+
+Run again on its own clean result, it left the database unchanged. The
+short on this design is a different matter. If the ECO's route circles it
+as the routing stage did, the ECO will take as long as that stage's tail.
+
 Not run yet
 -----------
 
@@ -147,7 +171,8 @@ sign-off run had not run, so this layout has no routed timing, DRC, LVS or
 IR figure yet. The short to VDD would fail LVS if the router leaves it.
 
 The whole detailed route, from the global route to the router's end, takes
-longer than one machine session here: four and a half hours to the
-sixteenth iteration, and then up to 48 more iterations on the one short,
-some of them taking most of an hour. The router writes no database until it
-ends, so a stopped run leaves nothing to resume from.
+longer than one machine session here: over four hours to the sixteenth
+iteration, and then up to 48 more iterations on the one short, some of them
+taking most of an hour. The router writes no database until it ends, so
+this run, stopped, leaves nothing to resume from. That is the reason for the
+saved database above.

@@ -197,6 +197,11 @@ Open, with the reasons in `signoff/pending` and the run records:
   twelve threads (`DETAILED_ROUTE_THREADS`), and the other stages at eight.
 - Every routed figure (slew, DRC, LVS, routing rules, routed setup and hold)
   is still the third pass's, on a layout with 44,670 router violations.
+- Detailed routing stops after iteration 16 and writes its database, and
+  the ECO routes on from it to the router's own end. On the tenth pass the
+  route took over four hours to iteration 16, which left one short to VDD
+  that the router then circled for 30 iterations without writing anything
+  (`runs/16_tenth_pass_route_end.rst`).
 - The flow's ECO stage (`make eco`, `flow/eco.tcl`) has not yet run to its
   end on this design. `make signoff` calls it between detailed routing and
   fill from `a7a3c2f` on, so the next whole run is its first here. On the
