@@ -141,8 +141,7 @@ limit, grew to 20 GB in 19 minutes without ending.
 A saved database before the router's end
 ----------------------------------------
 
-From the commit after this record's first version, the flow's detailed
-route stops after iteration 16 (``DETAILED_ROUTE_END_ITERATION``) and
+From ``21743e0`` the flow's detailed route stops after iteration 16 (``DETAILED_ROUTE_END_ITERATION``) and
 writes ``5_2_route.odb``, and the ECO then routes from that database to the
 router's own end, whenever the routing stage's report lists a violation,
 even with timing met. On this run iteration 16 ended with the one short,
