@@ -138,6 +138,33 @@ placement of the new cells with every other cell held in place can fail
 slew repair on the extracted database, given an artificial 25 ps slew
 limit, grew to 20 GB in 19 minutes without ending.
 
+Hold on the global route
+------------------------
+
+Record 14 left the hold miss at the global-route stage's end (-50.0 ps)
+untraced. A timing report on that stage's database with global-route
+parasitics (``diag_hold.log``, two threads, beside the router) counts 264
+hold and 183 setup endpoints. Most hold misses lie between -8 and -25 ps,
+on predicate 8's constant flops (``constant_order``), the ingress entries'
+data flops and the SRAM stage flops of the record buffer. The worst is at
+predicate 8, at the fast corner::
+
+   Startpoint: u_events.group[945]$_DFF_P_
+   Endpoint: u_predicates.predicate[8].constant_order[36]$_DFF_P_
+      20   12.5   10.8   16.6  321.2 ^ clkbuf_leaf_180_core_clk_regs/Y (BUFx12f_ASAP7_75t_L)
+   ...
+       4   53.1   33.7   50.5  306.3 ^ clkbuf_leaf_149_core_clk/Y (BUFx12f_ASAP7_75t_L)
+       2   10.9   13.3   70.7  462.4 ^ clkbuf_2_3_0_u_predicates.predicate[8].constant_clock/Y (BUFx12f_ASAP7_75t_L)
+                  37.7   10.7  489.5 ^ u_predicates.predicate[8].constant_order[36]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                               -50.0   slack (VIOLATED)
+
+The capture clock arrives 167 ps after the launch clock. Three clock
+buffers on the capture side drive routed nets that are slow for their load
+(70.7 ps into 10.9 fF, 56.4 ps at ``clkbuf_2_0_1_core_clk`` and 50.5 ps
+into 53.1 fF), so the hold misses left after the incremental route come
+from clock wires that the route lengthened, as the setup misses before it
+did.
+
 A saved database before the router's end
 ----------------------------------------
 
