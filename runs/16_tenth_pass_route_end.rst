@@ -42,6 +42,12 @@ swap.
    * - 17 to 42
      - 1
      - under 3 each
+   * - 43 and 46 (stubborn tiles)
+     - 1
+     - 44 and 42
+   * - 44, 45 and 47 to 50
+     - 1
+     - under 3 each
 
 The one violation left from the sixteenth iteration on is a short between a
 signal net and the supply on M3::
@@ -52,8 +58,8 @@ signal net and the supply on M3::
 
 The router then kept cycling through its optimization, guides and stubborn
 iterations without clearing it. Most took under three minutes, but the 43rd
-(stubborn tiles) took 44 minutes, 34 of them on one thread in its last
-region.
+and 46th (stubborn tiles) took 44 and 42 minutes, most of that on one thread
+in their last region.
 
 We read the place of the short from the global-route database
 (``short.log``, one thread). The net ``_012589_`` joins the ``QN`` of
@@ -73,7 +79,7 @@ M3 tracks lie every 36 nm at x = 9 + 36k nm, so the wire on the track at
 x 121.401 um overlaps the landing by 3 nm. In that gcell column the VDD
 landing and the VSS landings of the stripe beside it cut 5 of the 16 M3
 tracks at the rail rows, in the queue array's congested area. The router
-did not find another way for that wire in 30 iterations, so the short
+did not find another way for that wire in 35 iterations, so the short
 stayed. A
 fix has to change either the guide (a global route that keeps such nets out
 of the stripe's column) or the grid's landings, and we have not tried
@@ -191,7 +197,7 @@ as the routing stage did, the ECO will take as long as that stage's tail.
 Not run yet
 -----------
 
-The router was in its 46th iteration, of at most 64, when this record was
+The router was in its 51st iteration, of at most 64, when this record was
 written. Its end, the ECO on this design, fill, extraction and the whole
 sign-off run had not run, so this layout has no routed timing, DRC, LVS or
 IR figure yet. The short to VDD would fail LVS if the router leaves it.
