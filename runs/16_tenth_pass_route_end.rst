@@ -1,9 +1,9 @@
 Tenth pass detailed route to one violation, and the ECO script
 ==============================================================
 
-The tenth pass's detailed route (``15_tenth_pass_detailed_route.rst``) had
-not ended when its machine session stopped, in its twelfth iteration, so no
-``5_2_route.odb`` was written. We started ``make signoff`` again in the same
+The tenth pass's detailed route (``15_tenth_pass_detailed_route.rst``) was
+stopped with the machine's other runs in its twelfth iteration, before it
+had written ``5_2_route.odb``. We started ``make signoff`` again in the same
 clone, from the same ``5_1_grt.odb``, at twelve threads with the 24 GB swap
 file in place. While it ran, we tried the flow's ECO script on a small design,
 found that it could not have run to its end, and fixed it before the router
@@ -45,9 +45,9 @@ swap.
    * - 43 and 46 (stubborn tiles)
      - 1
      - 44 and 42
-   * - 44, 45 and 47 to 50
+   * - 44, 45 and 47 to 52
      - 1
-     - under 3 each
+     - under 6 each
 
 The one violation left from the sixteenth iteration on is a short between a
 signal net and the supply on M3::
@@ -79,7 +79,7 @@ M3 tracks lie every 36 nm at x = 9 + 36k nm, so the wire on the track at
 x 121.401 um overlaps the landing by 3 nm. In that gcell column the VDD
 landing and the VSS landings of the stripe beside it cut 5 of the 16 M3
 tracks at the rail rows, in the queue array's congested area. The router
-did not find another way for that wire in 35 iterations, so the short
+did not find another way for that wire in 37 iterations, so the short
 stayed. A
 fix has to change either the guide (a global route that keeps such nets out
 of the stripe's column) or the grid's landings, and we have not tried
@@ -150,10 +150,11 @@ Hold on the global route
 Record 14 left the hold miss at the global-route stage's end (-50.0 ps)
 untraced. A timing report on that stage's database with global-route
 parasitics (``diag_hold.log``, two threads, beside the router) counts 264
-hold and 183 setup endpoints. Most hold misses lie between -8 and -25 ps,
-on predicate 8's constant flops (``constant_order``), the ingress entries'
-data flops and the SRAM stage flops of the record buffer. The worst is at
-predicate 8, at the fast corner::
+hold and 183 setup endpoints. Past the worst, no hold miss exceeds
+24.5 ps, and the 40 worst lie on the constant flops (``constant_order``) of
+predicates 4 and 8 to 11, the ingress entries' data flops and the record
+buffer's SRAM stage flops. The worst is at predicate 8, at the fast
+corner::
 
    Startpoint: u_events.group[945]$_DFF_P_
    Endpoint: u_predicates.predicate[8].constant_order[36]$_DFF_P_
@@ -197,13 +198,13 @@ as the routing stage did, the ECO will take as long as that stage's tail.
 Not run yet
 -----------
 
-The router was in its 51st iteration, of at most 64, when this record was
+The router was in its 53rd iteration, of at most 64, when this record was
 written. Its end, the ECO on this design, fill, extraction and the whole
 sign-off run had not run, so this layout has no routed timing, DRC, LVS or
 IR figure yet. The short to VDD would fail LVS if the router leaves it.
 
 The whole detailed route, from the global route to the router's end, takes
-longer than one machine session here: over four hours to the sixteenth
+longer than we can keep one run going on this machine (eight hours): over four hours to the sixteenth
 iteration, and then up to 48 more iterations on the one short, some of them
 taking most of an hour. The router writes no database until it ends, so
 this run, stopped, leaves nothing to resume from. That is the reason for the

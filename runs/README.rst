@@ -406,7 +406,7 @@ give the figure.
      - -
    * - Tenth pass, detailed route again (``16_tenth_pass_route_end.rst``)
      - clone of ``35ff282`` with ``d7da1ff``'s flow files, from the tenth pass's ``5_1_grt.odb``
-     - detailed routing at twelve threads, 51 iterations when recorded
+     - detailed routing at twelve threads, 53 iterations when recorded
      - -83.1 at the global-route stage's end
      - -3.7 at the global-route stage's end
      - -50.0 ps at the global-route stage's end

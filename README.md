@@ -72,7 +72,7 @@ floorplan.
 | Hold after the tree stage (SS and FF, placement parasitics) | no endpoint, no bound hit | 0 endpoints (+3.8 ps) after 394 hold buffers, repair ended on its own; setup then +0.07 ps with no failing endpoint | tenth pass, `35ff282` (`runs/14_global_route_repair.rst`) | met at this stage |
 | Global routing | no overflow | none after 29 of 30 passes (1,118 after five, 191 after ten, 53 after fifteen, 11 after twenty, 3 after 25); the fifth pass did not converge, and the ninth, with the read gates fixed, stalled at 416 to 455 tracks after fifteen and twenty passes | sixth pass; `runs/13_ninth_pass.rst` | met on the sixth pass's flow |
 | Timing on the global route (SS) | setup and hold nearly met before detailed routing | no overflow after 17 passes; before repair setup -631.3 ps, hold -91.8 ps on 1,356 endpoints, registers 575 to 740 ps; at the stage's end setup -83.1 ps (TNS -3.7 ns), hold -50.0 ps after legalization and the incremental route, registers 572 to 720 ps | tenth pass, `35ff282` with the hook files of `b5b7433`, `runs/14_global_route_repair.rst` | open; taken to detailed routing; the hold misses come from clock nets that the route lengthened (`runs/16_tenth_pass_route_end.rst`) |
-| Detailed routing | to the router's own end, no iteration cap | at twelve threads 180,748 violations after the first iteration (53 minutes), 55,773 after the third, 176 after the eleventh and 1 from the sixteenth on, a short to VDD on M3 that the router did not clear through its 50th iteration; peak 47.8 GB; not ended when this commit was made | tenth pass, `runs/16_tenth_pass_route_end.rst` | open |
+| Detailed routing | to the router's own end, no iteration cap | at twelve threads 180,748 violations after the first iteration (53 minutes), 55,773 after the third, 176 after the eleventh and 1 from the sixteenth on, a short to VDD on M3 that the router did not clear through its 52nd iteration; peak 47.8 GB; not ended when this commit was made | tenth pass, `runs/16_tenth_pass_route_end.rst` | open |
 | Utilization (specification's definition) | 50% | 50.7% at global placement of RTL `0fc4bb3` (23,755 um2 of scan netlist cells over 46,862 um2; sign-off's count 62.1%); 50.1% on the third pass's `6_final.odb` (RTL `80c1d2c`) | `make check-floorplan` on the eighth pass's `gpl.odb`, `7367b88` | met within the check's 1% (outline fixed at RTL freeze) |
 | Die area (sign-off goal) | 73,765 to 73,766 um2 | 73,765.5 um2 (331.56 x 222.48 um) | third pass, `eac93c9` record | met |
 | Floorplan and scan rules (keep-out, pin sides, macro rows, 12 chains) | as specified | all held | same run | met |
@@ -200,7 +200,7 @@ Open, with the reasons in `signoff/pending` and the run records:
 - Detailed routing stops after iteration 16 and writes its database, and
   the ECO routes on from it to the router's own end. On the tenth pass the
   route took over four hours to iteration 16, which left one short to VDD
-  that the router then circled for 35 iterations without writing anything
+  that the router then circled for 37 iterations without writing anything
   (`runs/16_tenth_pass_route_end.rst`).
 - The flow's ECO stage (`make eco`, `flow/eco.tcl`) has not yet run to its
   end on this design. `make signoff` calls it between detailed routing and
