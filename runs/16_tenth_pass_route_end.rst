@@ -79,7 +79,7 @@ M3 tracks lie every 36 nm at x = 9 + 36k nm, so the wire on the track at
 x 121.401 um overlaps the landing by 3 nm. In that gcell column the VDD
 landing and the VSS landings of the stripe beside it cut 5 of the 16 M3
 tracks at the rail rows, in the queue array's congested area. The router
-did not find another way for that wire in 37 iterations, so the short
+did not find another way for that wire in the 36 iterations after the sixteenth, so the short
 stayed. A
 fix has to change either the guide (a global route that keeps such nets out
 of the stripe's column) or the grid's landings, and we have not tried

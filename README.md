@@ -200,7 +200,7 @@ Open, with the reasons in `signoff/pending` and the run records:
 - Detailed routing stops after iteration 16 and writes its database, and
   the ECO routes on from it to the router's own end. On the tenth pass the
   route took over four hours to iteration 16, which left one short to VDD
-  that the router then circled for 37 iterations without writing anything
+  that the router then circled for 36 more iterations without writing anything
   (`runs/16_tenth_pass_route_end.rst`).
 - The flow's ECO stage (`make eco`, `flow/eco.tcl`) has not yet run to its
   end on this design. `make signoff` calls it between detailed routing and
