@@ -157,8 +157,8 @@ Configuration write (``in_kind`` 1)
 
 Command (``in_kind`` 2)
    ``in_data[7:0]`` is the opcode: 1 requests a status beat and 2 flushes the
-   stream. Any other opcode, and any beat of kind 3, is counted as a protocol
-   error and otherwise ignored.
+   stream. The other bits are ignored. Any other opcode, and any beat of kind
+   3, is counted as a protocol error and otherwise ignored.
 
 Configuration registers and tables
 ----------------------------------
@@ -293,7 +293,8 @@ Status (``out_kind`` 1)
         - 0 for the base revision, 1 for the final
       * - [239:208]
         - ``host_cut``
-        - records cut at the host end by a host reset
+        - records whose start the fabric received and whose end a host reset
+          cut off, at most one a reset
       * - [255:240]
         - zero
         -
@@ -301,13 +302,16 @@ Status (``out_kind`` 1)
    The final revision adds no status field. Its element counters are parse
    state, so a flush clears them with the rest.
 
-   At most two status requests may be outstanding, that is requested and not
-   yet sent. A further request is counted as a protocol error and gets no beat.
+   At most two status requests may be outstanding, that is requested and with
+   their status beat not yet in the egress FIFO, which holds eight beats. A
+   further request is counted as a protocol error and gets no beat. A host
+   that keeps at most two requests without their status beats is never
+   refused.
 
 Aborted record (``out_kind`` 2)
-   One beat with ``out_count``, ``out_end`` and ``out_match`` zero, sent by the
-   host end after a core reset alone when the fabric has received part of a
-   record but not its end. It comes before any other beat.
+   One beat with ``out_count``, ``out_end``, ``out_match`` and ``out_data``
+   zero, sent by the host end after a core reset alone when the fabric has
+   received part of a record but not its end. It comes before any other beat.
 
 Ordering where requests meet
 ----------------------------
@@ -358,16 +362,18 @@ FIFO. The two resets may be asserted and released in any order.
        release, one a cycle. The first is driven after the sixth ``core_clk``
        rising edge after ``core_rst_n`` rises, so the storage interface
        samples it at the seventh.
-     - Beats in the egress FIFO are lost. The credit count is kept. If the
-       fabric holds part of a record, one aborted-record beat is sent first.
+     - Beats of the egress FIFO may still be sent up to the fourth
+       ``host_clk`` edge after ``core_rst_n`` falls, and the rest are lost.
+       The credit count is kept. If the fabric holds part of a record, one
+       aborted-record beat is sent first.
    * - ``host_rst_n`` alone
-     - Unchanged. The engine keeps filtering. The record that was being sent
-       is dropped and counted in ``host_cut``, and sending resumes at the next
-       passing record. A status beat that the egress FIFO had not yet taken
+     - Unchanged. The engine keeps filtering. The record whose start the
+       fabric has received and whose end it has not is dropped and counted
+       in ``host_cut``, and sending resumes at the next passing record. A status beat that the egress FIFO had not yet taken
        when the reset began is sent after it, ahead of any record. One already
        in the FIFO is lost with the other beats there.
-     - ``out_valid`` low during the reset. Beats in the egress FIFO are lost
-       and the credit count clears. Credits count from the first
+     - ``out_valid`` low from the first ``host_clk`` edge of the reset. Beats
+       in the egress FIFO are lost and the credit count clears. Credits count from the first
        ``host_clk`` edge after the release.
    * - both
      - as ``core_rst_n`` alone

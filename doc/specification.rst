@@ -139,8 +139,10 @@ containers on a stack of 32 levels. Events act on them in order:
 
 An automaton accepts a record when the state that it is in for the record
 (all zeros) or any state that a key event gives it in that record is in its
-accept set. In the base revision arrays are transparent: ``$.v`` and the
-elements of an array at ``$.v`` have the same state.
+accept set. A record's own state is checked against the ACCEPT in force at its
+opening bracket, and a key's state against the one in force at its key event.
+In the base revision arrays are transparent: ``$.v`` and the elements of an
+array at ``$.v`` have the same state.
 
 Values and predicates
 ^^^^^^^^^^^^^^^^^^^^^
@@ -208,7 +210,8 @@ follows.
 - A stray event counts once and starts no skip. A newline that makes a record
   malformed starts no skip either, since the newline itself ends the line.
 - A skip that is running when newline-delimited mode is switched off lasts
-  until a flush.
+  until a flush, or until the first newline after the mode is switched on
+  again.
 - A flush discards stray bytes that have no event after them without
   counting them.
 - A key inside an array is checked against the accept set with the state it
@@ -223,7 +226,7 @@ follows.
   even when a flush closes it right after.
 - With newline-delimited mode off, the closing brackets that remain after a
   malformed record each count as a stray event. A record 33 levels deep thus
-  adds 33 to the malformed counter.
+  adds 34: one for the record and one for each of its 33 closing brackets.
 
 Record buffer and output
 ^^^^^^^^^^^^^^^^^^^^^^^^
