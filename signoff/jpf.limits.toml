@@ -1,7 +1,7 @@
 # Felgueiras-JPF sign-off limits, from the specification. Both revisions (base, final) include this file.
 kind = "block"
 kit = "asap7"
-cells = 170000                  # planned size after the first synthesis: base 155,339 cells at NUM_PREDICATES 12, final about 8% more
+cells = 100000                  # ceiling: twice the planned 50,000 cells
 
 [limits]
 ir_drop_pct = 3                 # static drop on each rail
