@@ -62,17 +62,25 @@ route: grt
 final: eco
 	$(ORFS) finish
 
+# The final revision has its own configuration, with its patched RTL and
+# testbench and the [frozen] table against the base.
+ifeq ($(FLOW_VARIANT),final)
+SIGNOFF_CONFIG = signoff/jpf_final.toml
+else
+SIGNOFF_CONFIG = signoff/jpf.toml -D variant=$(FLOW_VARIANT)
+endif
+
 # The whole sign-off on a build from this checkout, then the project's own
 # checks and the floorplan check on the final database. It takes hours, so CI
 # leaves it out. The own checks run even after a sign-off failure, so that one
 # run shows every miss.
 signoff: final
-	signoff run signoff/jpf.toml -D variant=$(FLOW_VARIANT); status=$$?; \
+	signoff run $(SIGNOFF_CONFIG); status=$$?; \
 	  $(MAKE) own-checks check-floorplan CHECKS_DB=$(FLOW_RESULTS)/6_final.odb CHECK_DB=$(FLOW_RESULTS)/6_final.odb && exit $$status
 
 # Constraints and taps before routing, on the globally placed database
 early: gpl
-	signoff run signoff/jpf.toml -D variant=$(FLOW_VARIANT) --early $(FLOW_DB)/gpl.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DB)/gpl.odb
 
 # Floorplan and scan targets, on the globally placed database unless told otherwise
 CHECK_DB ?= $(FLOW_DB)/gpl.odb

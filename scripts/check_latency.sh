@@ -1,5 +1,6 @@
 #!/bin/bash
 # Verdict latency of the RTL in Verilator. A case file adds its plusargs.
+# CHECK_DESIGN names the revision's design.json.
 # Usage: scripts/check_latency.sh WORK_FOLDER [CASE_FILE]
 set -u
 work=$1
@@ -8,7 +9,8 @@ threads=${CHECK_THREADS:-3}
 library=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 
 mkdir -p "$work"
-files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') || exit 1
+design=${CHECK_DESIGN:-design.json}
+files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") || exit 1
 
 # The RTL instantiates the kit's clock gate, whose model comes from its Liberty.
 echo ICGx1_ASAP7_75t_L > "$work/cells.txt"

@@ -1,7 +1,8 @@
 #!/bin/bash
 # Four-state reset simulation in Icarus of a netlist that Yosys writes from
 # the RTL, since Icarus does not read the RTL itself. With a patch, the patch
-# is applied to a copy of the RTL first.
+# is applied to a copy of the RTL first. CHECK_DESIGN names the revision's
+# design.json.
 # Usage: scripts/check_reset.sh WORK_FOLDER [PATCH]
 set -u
 work=$1
@@ -10,17 +11,21 @@ library=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
 
 mkdir -p "$work"
 rm -rf "$work/variant" "$work/netlist.v" "$work/reset_bench.vvp"
-root=.
+design=${CHECK_DESIGN:-design.json}
+files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") || exit 1
+
+# The patch applies to the folder that holds the revision's rtl/.
 if [ -n "$patch_file" ]; then
-  root=$work/variant
-  mkdir -p "$root"
-  cp -r rtl "$root/"
-  if ! patch -s -p1 -d "$root" < "$patch_file"; then
+  first=${files%% *}
+  source_root=$(dirname "$(dirname "$first")")
+  mkdir -p "$work/variant/$source_root"
+  cp -r "$source_root/rtl" "$work/variant/$source_root/"
+  if ! patch -s -p1 -d "$work/variant/$source_root" < "$patch_file"; then
     echo "FAIL  reset          $patch_file does not apply to the RTL"
     exit 1
   fi
+  files=$(for file in $files; do printf '%s ' "$work/variant/$file"; done)
 fi
-files=$(python3 -c 'import json, sys; print(" ".join(sys.argv[1] + "/" + f for f in json.load(open("design.json"))["files"]))' "$root") || exit 1
 
 # Netlist
 # Memories become flops, and every enable, reset and wide multiplexer becomes

@@ -8,6 +8,15 @@ CHECKS_DB       ?= build/$(or $(VARIANT),base)/gpl.odb
 CHECKS_WORK     ?= build/checks
 CHECKS_OPENROAD  = openroad -exit -no_splash -threads 1
 
+# The RTL checks read the revision's design.json, the final's from its patched copy.
+ifeq ($(or $(VARIANT),base),final)
+export CHECK_DESIGN = $(FINAL_COPY)/design.json
+CHECK_DESIGN_READY = final-rtl
+else
+export CHECK_DESIGN = design.json
+CHECK_DESIGN_READY =
+endif
+
 .PHONY: own-checks own-checks-detects \
         check-scan check-scan-detects check-reset check-reset-detects \
         check-threshold check-threshold-detects check-latency check-latency-detects \
@@ -36,10 +45,10 @@ check-scan-detects:
 	  echo "check_scan found the cut and the swapped links, as it should"
 
 # Four-state reset simulation in Icarus
-check-reset:
+check-reset: $(CHECK_DESIGN_READY)
 	scripts/check_reset.sh $(CHECKS_WORK)/reset
 
-check-reset-detects:
+check-reset-detects: $(CHECK_DESIGN_READY)
 	scripts/check_reset.sh $(CHECKS_WORK)/reset_broken tests/cases/reset_broken.patch \
 	  > $(CHECKS_WORK)/reset_broken.log 2>&1 || true
 	cat $(CHECKS_WORK)/reset_broken.log
@@ -62,10 +71,10 @@ check-threshold-detects:
 	  echo "check_threshold found the SLVT excess, as it should"
 
 # Verdict latency of the RTL
-check-latency:
+check-latency: $(CHECK_DESIGN_READY)
 	scripts/check_latency.sh $(CHECKS_WORK)/latency
 
-check-latency-detects:
+check-latency-detects: $(CHECK_DESIGN_READY)
 	scripts/check_latency.sh $(CHECKS_WORK)/latency tests/cases/latency_broken.args \
 	  > $(CHECKS_WORK)/latency_broken.log 2>&1 || true
 	cat $(CHECKS_WORK)/latency_broken.log
