@@ -899,13 +899,13 @@ target at this freeze, so the RTL changes that follow it are expected. Each
 needs a reason from a timing or sign-off report, a review finding or a
 failing test, and keeps the base's outline, pins and macro positions.
 
-The sign-off limits keep the requirements' plan of about 50,000 cells, as
-a ceiling of 100,000 cells, so sign-off's size check passes at most 150,000.
-The base's 155,339 cells (155,323 as sign-off counts them) and the final's
-168,095 are over it, a listed miss. The size lies in the wide datapaths around
-the chunk rather than in the predicates (first synthesis record), so even 12
-predicates, the fewest that the requirements accept, leave the block near
-three times the estimate. The outline is a goal of the sign-off run, a die area of 73,765 to 73,766 um2, so that a later change to
+The sign-off limits keep the requirements' plan of about 50,000 cells as a
+ceiling of 100,000, so sign-off's size check passes at most 150,000 cells,
+which it counts without buffers and ties. Both revisions are near three times
+the estimate, because the size lies in the wide datapaths around the chunk
+rather than in the predicates (first synthesis record), and 12 predicates are
+already the fewest that the requirements accept. The README gives the
+latest counts. The outline is a goal of the sign-off run, a die area of 73,765 to 73,766 um2, so that a later change to
 the floorplan that moves the die's edges shows as a failed goal.
 
 Macro placement

@@ -64,7 +64,7 @@ floorplan.
 | Review throughput cases (short records, array values) | at least 999 | 1000 and 1000 | same run | met |
 | Backlog rate cases | at least 999 | 1000 (half-filled chunks) and 945 (one short record a chunk), each over the rounds after its backlog settles | same run | open; see the open items |
 | Bench, coverage, mutants | every run passes; 90% of lines and branches; 85% of 30 and 70% of 20 | 15 of 16 bench items, the rate run failing on the backlog case; coverage and mutants cannot run while it fails. On a copy of `d2fa41f` whose rate run only prints that figure they read 100% of lines and of branches, and 100% and 95% (19 of 20) | same run | open |
-| Cells | about 50,000 planned; sign-off's bar 150,000 (1.5 times its ceiling of 100,000) | 155,339 after synthesis of `80c1d2c`, `NUM_PREDICATES` = 12 (155,323 as sign-off counts them) | third pass, `6932ba5` | missed (listed) |
+| Cells | about 50,000 planned; sign-off's bar 150,000 without buffers and ties (1.5 times its ceiling of 100,000) | 157,099 after flow synthesis, `NUM_PREDICATES` = 12; 139,960 as sign-off counts them | `make synth` and `signoff run --only size` on `23d6cdb` | met by sign-off's count; about three times the estimate |
 | Setup at placement, `core_clk` (SS) | WNS no worse than -47 ps | -3.1 ps (TNS -9.1 ps) after detailed placement and setup repair, from -264.0 ps before repair | sixth pass | met |
 | Setup at placement, `host_clk` (SS) | WNS no worse than -62 ps | no failing endpoint (not read separately in the sixth pass, whose worst endpoint is on `core_clk` at -3.1 ps) | fifth pass | met |
 | Clock skew after the tree (SS, propagated, placement parasitics) | about 60 ps for `core_clk`, 40 ps for `host_clk` | `core_clk` registers 540 to 594 ps (53.5 ps), gated registers 552 to 593 ps, SRAMs 521 to 572 ps, ahead of them by design; `host_clk` 138 to 152 ps (14.0 ps) | sixth pass, `flow/clock_report.tcl` | met at this stage (the fifth pass had 103 ps) |
@@ -98,7 +98,7 @@ The final revision's figures, from its own runs before it was merged
 |---|---|---|---|---|
 | Function checks | as the base | bench 16 of 16 before the backlog case was lengthened, 100% of 2,019 lines and 671 branches, mutants 30 of 30 and 19 of 20; on `c5b8102` and `b30e7c6` the lengthened backlog case fails as on the base, 15 of 16 | `make final-function`, `562caec`, `c5b8102` and `b30e7c6` | open with the base's row |
 | Rate with index steps, latency | 1000 chunks per kcycle; 13 and 17 cycles | 1000 on every array-index rate case; 13 and 17 cycles | same runs | met |
-| Cells | sign-off's bar of 150,000, as the base | 168,095 after flow synthesis, 8.2% over the base's 155,339 | `make place VARIANT=final` from a clone of `adda468` | missed (listed) |
+| Cells | sign-off's bar of 150,000, as the base | 168,095 after flow synthesis, 7.0% over the base; 149,370 as sign-off counts them, 630 below the bar | `make synth VARIANT=final` and `signoff run signoff/jpf_final.toml --only size` on `23d6cdb` | met by sign-off's count |
 | Utilization in the base outline | about 54% | 53.2% by the specification's measure at global placement (sign-off's count 63.8%); pins, macros and outline equal to the base's | `make check-floorplan check-positions VARIANT=final` on that run | met at global placement |
 | Setup at placement, `core_clk` (SS) | WNS no worse than -47 ps, as the base | -45.0 ps (TNS -5.7 ns) after detailed placement and bounded repair, from -297.3 ps before repair, worst at the record buffer's `read_span`; the A1 row registers, which missed by 139.9 ps on the three-lookup chain (`76b6e56`), are no longer the worst | same run | met |
 | Tree stage (SS, placement parasitics) | as the base | `core_clk` registers 574.3 to 633.5 ps (59.2 ps), gated 557.7 to 634.6 ps, SRAMs 483.2 to 599.6 ps; `host_clk` 137.6 to 148.4 ps; clock slew at most 60.6 ps; hold +3.8 ps after 4,415 buffers, setup -39.2 ps on 723 endpoints | `make cts VARIANT=final` from a clone of `3c56042` | met but for 0.6 ps of clock slew |
@@ -196,9 +196,10 @@ Open, with the reasons in `signoff/pending` and the run records:
   pass ran with a 24 GB swap file. Detailed routing and the ECO run at
   twelve threads (`DETAILED_ROUTE_THREADS`), and the other stages at eight.
 - The block is about three times the requirements' estimate of 50,000
-  cells: 155,339 in the base (155,323 as sign-off counts them) and 168,095
-  in the final, against sign-off's size bar of 150,000. The size lies in the
-  chunk-wide datapaths (ingress FIFO, key hash and value capture, the
+  cells: 157,099 in the base and 168,095 in the final after synthesis. By
+  sign-off's count, which leaves out buffers and ties, they are 139,960 and
+  149,370 against its bar of 150,000, so the final has 630 cells to spare.
+  The size lies in the chunk-wide datapaths (ingress FIFO, key hash and value capture, the
   packer's shifters and the descriptor queue, the egress FIFO), not in the
   predicates, which are already at the fewest that the requirements accept
   (`runs/01_first_synthesis.rst`).
