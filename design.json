@@ -68,11 +68,11 @@
     "plusargs": [
       "+test=workload",
       "+test=rate",
+      "+test=backlog",
       "+test=functional +seed=1",
       "+test=functional +seed=2",
       "+test=backpressure",
-      "+test=core_reset +seed=1",
-      "+test=core_reset +seed=2",
+      "+test=core_reset +seed=1 +repeat=2",
       "+test=host_reset +seed=1",
       "+test=host_reset +seed=2",
       "+test=both_resets +seed=1",

@@ -17,7 +17,7 @@ CASES = os.path.join(ROOT, "tests", "cases")
 COMMAND = "python3 model/make_cases.py"
 WINDOW_CHUNKS = 2048
 
-# Rounds of the backlog case's two halves: settling, then measured
+# Rounds of the two backlog cases: settling, then measured
 BACKLOG_SETTLING = (10, 24)
 BACKLOG_MEASURED = (10, 8)
 
@@ -1301,50 +1301,57 @@ def case_credit_count():
     return beats, check
 
 
-def case_backlog():
-    # Each half runs until the record buffer and the descriptor queue have
-    # settled, and a status request then starts the rounds that the bench
-    # measures. With a packer that falls behind, the queue fills after about
-    # twenty rounds of the second half and the input then slows every round.
+def case_backlog_half_filled():
+    # A status request ends the rounds in which the record buffer and the
+    # descriptor queue settle, and the bench measures the rounds after it.
     configuration = jpf.Configuration({0: [["a"]]})
     stream = Stream()
     stream.config(configuration.beats())
-
-    def big(chunks):
-        stream.raw('{"a":"' + "x" * (32 * chunks - 8) + '"}')
-
-    def half_filled(round_number):
-        big(100)
+    for round_number in range(BACKLOG_SETTLING[0] + BACKLOG_MEASURED[0]):
+        if round_number == BACKLOG_SETTLING[0]:
+            stream.status()
+        stream.raw('{"a":"' + "x" * (32 * 100 - 8) + '"}')
         for index in range(100):
             stream.raw('{"a":"%08d"}' % (round_number * 100 + index))
             stream.spaces(15)
             stream.raw("\n")
-
-    def short_records():
-        big(212)
-        for index in range(100):
-            stream.raw('{"a":%d}' % (index % 10))
-            stream.spaces(24)
-            stream.raw("\n")
-
-    for round_number in range(BACKLOG_SETTLING[0] + BACKLOG_MEASURED[0]):
-        if round_number == BACKLOG_SETTLING[0]:
-            stream.status()
-        half_filled(round_number)
-    stream.status()
-    for round_number in range(BACKLOG_SETTLING[1] + BACKLOG_MEASURED[1]):
-        if round_number == BACKLOG_SETTLING[1]:
-            stream.status()
-        short_records()
     stream.flush()
     stream.status()
     beats = stream.finish()
 
     def check(result):
         check_events(result)
-        rounds = sum(BACKLOG_SETTLING) + sum(BACKLOG_MEASURED)
+        rounds = BACKLOG_SETTLING[0] + BACKLOG_MEASURED[0]
         assert verdict_count(result, "passed") == rounds * 101
-        assert len(result.status) == 4
+        assert len(result.status) == 2
+        worst = worst_window(result.passing_bytes_per_chunk())
+        return "worst 2,048-chunk window %.1f%% passing" % (100 * worst)
+    return beats, check
+
+
+def case_backlog_short_records():
+    # With a packer that falls behind, the descriptor queue fills after about
+    # twenty rounds and the input then slows every round.
+    configuration = jpf.Configuration({0: [["a"]]})
+    stream = Stream()
+    stream.config(configuration.beats())
+    for round_number in range(BACKLOG_SETTLING[1] + BACKLOG_MEASURED[1]):
+        if round_number == BACKLOG_SETTLING[1]:
+            stream.status()
+        stream.raw('{"a":"' + "x" * (32 * 212 - 8) + '"}')
+        for index in range(100):
+            stream.raw('{"a":%d}' % (index % 10))
+            stream.spaces(24)
+            stream.raw("\n")
+    stream.flush()
+    stream.status()
+    beats = stream.finish()
+
+    def check(result):
+        check_events(result)
+        rounds = BACKLOG_SETTLING[1] + BACKLOG_MEASURED[1]
+        assert verdict_count(result, "passed") == rounds * 101
+        assert len(result.status) == 2
         worst = worst_window(result.passing_bytes_per_chunk())
         return "worst 2,048-chunk window %.1f%% passing" % (100 * worst)
     return beats, check
@@ -1475,7 +1482,8 @@ def case_framing():
 CASE_BUILDERS = {
     "after_reset": case_after_reset,
     "array_values": case_array_values,
-    "backlog": case_backlog,
+    "backlog_half_filled": case_backlog_half_filled,
+    "backlog_short_records": case_backlog_short_records,
     "basic": case_basic,
     "chunk_edges": case_chunk_edges,
     "config_space": case_config_space,

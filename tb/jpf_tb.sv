@@ -83,7 +83,7 @@ module jpf_tb;
   // Case groups
   string functional_cases [] = '{"basic", "hash_seed", "values", "dense", "errors", "config_traffic",
                                  "chunk_edges", "config_space", "framing", "nesting", "after_reset"};
-  string rate_cases       [] = '{"short_records", "array_values", "backlog"};
+  string rate_cases       [] = '{"short_records", "array_values", "backlog_half_filled"};
   string reset_cases      [] = '{"basic", "hash_seed", "values", "dense", "config_traffic"};
   string sweep_case = "basic";
   string sweep_registers_case = "sweep";
@@ -91,6 +91,8 @@ module jpf_tb;
   real     core_period_ns;
   string   test;
   int      seed;
+  int      repeats;
+  realtime host_shift_ns;
   int      errors;
   realtime deadline_ns;
   realtime last_core_edge;
@@ -146,10 +148,16 @@ module jpf_tb;
     end
   end
 
-  // The host clock starts at a phase that the seed sets.
+  // The host clock starts at a phase that the seed sets. A later pass under
+  // another seed moves it by stretching one low phase.
+  function automatic realtime host_phase(input int of_seed);
+    return 0.2 + 0.001 * (of_seed % 600);
+  endfunction
+
   initial begin
     host_clk = 1'b0;
-    #(0.2 + 0.001 * (seed % 600));
+    host_shift_ns = 0;
+    #(host_phase(seed));
     forever begin
       host_clk = 1'b1;
       last_host_edge = $realtime;
@@ -157,6 +165,10 @@ module jpf_tb;
       host_clk = 1'b0;
       last_host_edge = $realtime;
       #(HOST_PERIOD_NS / 2.0);
+      if (host_shift_ns > 0) begin
+        #(host_shift_ns);
+        host_shift_ns = 0;
+      end
     end
   end
 
@@ -429,6 +441,26 @@ module jpf_tb;
     core_cycles(16);
   endtask
 
+  // A further pass under the next seed starts from both resets, as from
+  // power-up, with the host clock at that seed's phase.
+  task automatic restart(input int next_seed);
+    realtime shift;
+    storage.stop();
+    host_cycles(200);
+    shift = host_phase(next_seed) - host_phase(seed);
+    while (shift <= 0) begin
+      shift += HOST_PERIOD_NS;
+    end
+    seed = next_seed;
+    void'($urandom(seed));
+    $display("pass with seed %0d", seed);
+    set_resets(1'b0, 1'b0);
+    host_shift_ns = shift;
+    #(RESET_MIN_NS + 10.0);
+    release_both();
+    core_cycles(16);
+  endtask
+
   // Random-start traffic after a finished case begins with an idle core
   // reset, so that the counters of the status beats start from zero.
   task automatic start_random_part();
@@ -472,21 +504,14 @@ module jpf_tb;
           report_figure("array_values_chunks_per_kcycle", rate_cases[i]);
           named_check("review_2_predicate_lanes", errors_start);
         end
-        "backlog": begin
-          // Two halves, long records with half-filled chunks and then long
-          // records with one short record a chunk. A status request ends each
-          // half's first rounds, in which the record buffer and the
-          // descriptor queue settle, and the rate counts only the rounds
-          // after it.
+        "backlog_half_filled": begin
+          // A status request ends the first rounds, in which the record
+          // buffer and the descriptor queue settle, and the rate counts only
+          // the rounds after it.
           report_settling("backlog with half-filled chunks", 0);
           report_rate("backlog_half_filled_chunks_per_kcycle", "backlog with half-filled chunks, settled",
                       storage.part_chunks[1], storage.part_first_cycle[1], storage.part_last_cycle[1]);
           named_check("backlog_half_filled_chunks", errors_start);
-          errors_start = total_errors();
-          report_settling("backlog with one short record a chunk", 2);
-          report_rate("backlog_short_records_chunks_per_kcycle", "backlog with one short record a chunk, settled",
-                      storage.part_chunks[3], storage.part_first_cycle[3], storage.part_last_cycle[3]);
-          named_check("backlog_short_records", errors_start);
         end
         default: begin
           report_figure({rate_cases[i], "_chunks_per_kcycle"}, rate_cases[i]);
@@ -494,6 +519,18 @@ module jpf_tb;
         end
       endcase
     end
+  endtask
+
+  // Long records with one short record a chunk, alone in its run
+  task automatic run_backlog();
+    int errors_start;
+    errors_start = total_errors();
+    full_rate();
+    run_case("backlog_short_records");
+    report_settling("backlog with one short record a chunk", 0);
+    report_rate("backlog_short_records_chunks_per_kcycle", "backlog with one short record a chunk, settled",
+                storage.part_chunks[1], storage.part_first_cycle[1], storage.part_last_cycle[1]);
+    named_check("backlog_short_records", errors_start);
   endtask
 
   task automatic run_functional();
@@ -937,19 +974,27 @@ module jpf_tb;
     scan_in = '0;
     last_core_edge = 0;
     last_host_edge = 0;
+    repeats = 1;
+    void'($value$plusargs("repeat=%d", repeats));
     #0.05;
     power_up();
-    case (test)
-      "workload":     run_workload();
-      "rate":         run_rate();
-      "functional":   run_functional();
-      "backpressure": run_backpressure();
-      "core_reset":   run_core_reset();
-      "host_reset":   run_host_reset();
-      "both_resets":  run_both_resets();
-      "reset_sweep":  run_reset_sweep();
-      default:        fail({"unknown test ", test});
-    endcase
+    for (int pass = 0; pass < repeats; pass++) begin
+      if (pass > 0) begin
+        restart(seed + 1);
+      end
+      case (test)
+        "workload":         run_workload();
+        "rate":             run_rate();
+        "backlog":          run_backlog();
+        "functional":       run_functional();
+        "backpressure":     run_backpressure();
+        "core_reset":       run_core_reset();
+        "host_reset":       run_host_reset();
+        "both_resets":      run_both_resets();
+        "reset_sweep":      run_reset_sweep();
+        default:            fail({"unknown test ", test});
+      endcase
+    end
     finish_bench();
   end
 
