@@ -69,15 +69,15 @@
       "+test=workload",
       "+test=rate",
       "+test=backlog",
-      "+test=functional +seed=1",
-      "+test=functional +seed=2",
+      "+test=record_pairs",
+      "+test=functional +seed=1 +repeat=2",
+      "+test=transition_hold",
       "+test=backpressure",
       "+test=core_reset +seed=1 +repeat=2",
-      "+test=host_reset +seed=1",
-      "+test=host_reset +seed=2",
-      "+test=both_resets +seed=1",
-      "+test=both_resets +seed=2",
-      "+test=reset_sweep"
+      "+test=host_reset +seed=1 +repeat=2",
+      "+test=both_resets +seed=1 +repeat=2",
+      "+test=reset_sweep",
+      "+test=host_recovery"
     ]
   },
   "spec": "doc/specification.rst",

@@ -289,8 +289,7 @@ class Model:
         self.dictionary = [None] * DICTIONARY_SETS
         self.transitions = [None] * CLASSES
 
-        # The transition holding register has no stated reset value. We take zero, and
-        # cases always write a low half before its high half.
+        # The transition row's holding register is zero after reset.
         self.transition_low = 0
 
         self.passed = 0

@@ -21,6 +21,18 @@ WINDOW_CHUNKS = 2048
 BACKLOG_SETTLING = (10, 24)
 BACKLOG_MEASURED = (10, 8)
 
+# Rounds of the record-pairs case, and the first and last measured
+RECORD_PAIRS_ROUNDS = 25
+RECORD_PAIRS_MEASURED = (16, 23)
+
+# Host reset cases: the first passing record before the sequence, and the
+# rounds of host_cut
+RECOVERY_FIRST_PASSING = 50
+HOST_CUT_ROUNDS = 10
+
+# Seed of the transition holding register cases
+TRANSITION_HOLD_SEED = 0x0BADF00D
+
 
 class Raw:
     """A literal that goes into the stream as it stands."""
@@ -1357,6 +1369,175 @@ def case_backlog_short_records():
     return beats, check
 
 
+def case_record_pairs():
+    # A 100-chunk record, then 200 chunks that each end two records, 25
+    # rounds. Every record passes, 41.7% of the bytes. The bench measures
+    # rounds 16 to 23, between the two status requests.
+    configuration = jpf.Configuration({0: [[]]})
+    stream = Stream()
+    stream.config(configuration.beats())
+    for round_number in range(RECORD_PAIRS_ROUNDS):
+        if round_number in (RECORD_PAIRS_MEASURED[0] - 1, RECORD_PAIRS_MEASURED[1]):
+            stream.status()
+        stream.raw('{"a":"' + "x" * (32 * 100 - 8) + '"}')
+        for index in range(200):
+            before = index % 8
+            stream.spaces(before)
+            stream.raw("{}")
+            stream.spaces(13)
+            stream.raw("[]")
+            stream.spaces(15 - before)
+    stream.flush()
+    stream.status()
+    beats = stream.finish()
+
+    def check(result):
+        check_events(result)
+        assert verdict_count(result, "passed") == RECORD_PAIRS_ROUNDS * 401
+        assert len(result.status) == 3
+        worst = check_passing(result)
+        return "worst 2,048-chunk window %.1f%% passing" % (100 * worst)
+    return beats, check
+
+
+def recovery_configuration():
+    return jpf.Configuration({0: [["a"]]})
+
+
+def recovery_records(stream):
+    # Chunks 0 to 90 hold numbered records, those from RECOVERY_FIRST_PASSING
+    # on passing, and chunks 91 to 97 the sequence of the host reset test.
+    label = 0
+    while stream.position < 91 * jpf.CHUNK_BYTES - 40:
+        key = "a" if label >= RECOVERY_FIRST_PASSING else "b"
+        length = 14 + (label * 7) % 23
+        stream.raw('{"%s":"%d%s"}\n' % (key, label, "x" * length))
+        label += 1
+    stream.align()
+    assert stream.position == 91 * jpf.CHUNK_BYTES
+    record = '{"a":"78' + "x" * 98 + '"}'
+    assert len(record) == 108
+    stream.raw(record + "\n")
+    stream.align()
+    stream.status()
+    for text in ('{"a":"80"}{"a":"79x"}', '{"a":"82xx"}{"a":"81"}', '{"a":"83xxx"}'):
+        stream.raw(text + "\n")
+        stream.align()
+    stream.status()
+    assert stream.chunks == 98
+
+
+def case_recovery():
+    stream = Stream()
+    stream.config(recovery_configuration().beats())
+    recovery_records(stream)
+    beats = stream.finish()
+
+    def check(result):
+        labels = [record_label(result, r) for r in result.records if r.verdict == "passed"]
+        assert labels[-6:] == ["78", "80", "79", "82", "81", "83"], labels[-6:]
+        return "%d passing records" % len(labels)
+    return beats, check
+
+
+def record_label(result, record):
+    text = result.stream[record.start:record.end + 1].decode("latin-1")
+    return text[6:8]
+
+
+def case_recovery_again():
+    # The same records after only the register writes, for the bench's sweep,
+    # which plays them many times after the recovery case has written the
+    # tables. A core reset clears the registers and keeps the tables.
+    tables = jpf.Model()
+    tables.run(case_recovery()[0])
+    after = jpf.Model()
+    after.dictionary = list(tables.dictionary)
+    after.transitions = list(tables.transitions)
+
+    configuration = recovery_configuration()
+    stream = Stream()
+    stream.config(configuration.control_beats() + configuration.predicate_beats())
+    recovery_records(stream)
+    beats = stream.finish()
+    return beats, case_recovery()[1], after.run
+
+
+def case_host_cut():
+    # Rounds of one passing record of three to seven beats, then a newline and
+    # a status request. The bench cuts each record with a host reset after
+    # the fabric has taken one or two of its beats.
+    stream = Stream()
+    stream.config(recovery_configuration().beats())
+    for round_number in range(HOST_CUT_ROUNDS):
+        beats = 3 + round_number % 5
+        stream.raw('{"a":"%d%s"}\n' % (round_number, "x" * (32 * beats - 12)))
+        stream.status()
+    beats = stream.finish()
+
+    def check(result):
+        assert verdict_count(result, "passed") == HOST_CUT_ROUNDS
+        assert len(result.status) == HOST_CUT_ROUNDS
+    return beats, check
+
+
+def transition_hold_configuration():
+    # Key "a" in class 5, every transition row zero, and state 1 of automaton
+    # 0 accepting, so only a row that steps automaton 0 lets a record pass.
+    names = {b"a": 5}
+    entries = jpf.dictionary_entries([b"a"], names, TRANSITION_HOLD_SEED)
+    beats = [jpf.config_beat(jpf.ADDRESS_CONTROL, 1),
+             jpf.config_beat(jpf.ADDRESS_SEED, TRANSITION_HOLD_SEED),
+             jpf.config_beat(jpf.ADDRESS_ACCEPT, 0x2)]
+    beats += [jpf.config_beat(jpf.ADDRESS_DICT + index, entry) for index, entry in enumerate(entries)]
+    for klass in range(jpf.CLASSES):
+        beats += jpf.transition_row_beats(klass, 0)
+    for index in range(jpf.NUM_PREDICATES):
+        beats += jpf.predicate_beats(index, 0, 0)
+    return beats
+
+
+def case_transition_hold():
+    # Leaves the transition row's holding register at 1 before the core reset
+    # that starts transition_hold_reset.
+    stream = Stream()
+    stream.config(transition_hold_configuration())
+    stream.raw('{"a":1}\n')
+    stream.align()
+    stream.write(jpf.ADDRESS_TRANS + 2 * 9, 1)
+    stream.write(jpf.ADDRESS_TRANS + 2 * 9 + 1, 0)
+    stream.raw('{"a":1}\n')
+    stream.status()
+    beats = stream.finish()
+
+    def check(result):
+        assert [r.match for r in result.records] == [0, 0]
+    return beats, check
+
+
+def case_transition_hold_reset():
+    # After the core reset a high half alone writes row 5 with a low half of
+    # zero, so automaton 0 stays in state 0 and the record fails.
+    tables = jpf.Model()
+    tables.run(case_transition_hold()[0])
+    after = jpf.Model()
+    after.dictionary = list(tables.dictionary)
+    after.transitions = list(tables.transitions)
+
+    stream = Stream()
+    stream.write(jpf.ADDRESS_SEED, TRANSITION_HOLD_SEED)
+    stream.write(jpf.ADDRESS_ACCEPT, 0x2)
+    stream.write(jpf.ADDRESS_TRANS + 2 * 5 + 1, 0)
+    stream.raw('{"a":1}\n')
+    stream.status()
+    beats = stream.finish()
+
+    def check(result):
+        assert [(r.verdict, r.match) for r in result.records] == [("failed", 0)]
+        assert result.record_bytes == []
+    return beats, check, after.run
+
+
 def case_descriptors():
     # Sixteen two-byte records a chunk end two records in every group, the
     # most that the descriptor queue can receive. With the host withholding
@@ -1494,10 +1675,16 @@ CASE_BUILDERS = {
     "errors": case_errors,
     "framing": case_framing,
     "hash_seed": case_hash_seed,
+    "host_cut": case_host_cut,
     "nesting": case_nesting,
+    "record_pairs": case_record_pairs,
+    "recovery": case_recovery,
+    "recovery_again": case_recovery_again,
     "short_records": case_short_records,
     "status_limit": case_status_limit,
     "sweep": case_sweep,
+    "transition_hold": case_transition_hold,
+    "transition_hold_reset": case_transition_hold_reset,
     "values": case_values,
     "workload": case_workload,
 }

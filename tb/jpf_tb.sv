@@ -87,6 +87,10 @@ module jpf_tb;
   string reset_cases      [] = '{"basic", "hash_seed", "values", "dense", "config_traffic"};
   string sweep_case = "basic";
   string sweep_registers_case = "sweep";
+  string recovery_case = "recovery";
+  string recovery_registers_case = "recovery_again";
+  localparam int HOST_CUT_ROUNDS = 10;
+  localparam int MID_TRAFFIC_RESETS = 40;
 
   real     core_period_ns;
   string   test;
@@ -283,17 +287,21 @@ module jpf_tb;
 
   // Waits until every expected byte and status beat has arrived, then for a
   // quiet stretch in which no further beat may come. The wait ends early
-  // when no beat arrives for longer than the longest credit pause.
-  task automatic drain(input string name);
+  // when no beat arrives for longer than the longest credit pause, or for
+  // 400 host cycles when a host reset may have lost all that remains.
+  task automatic drain(input string name, input int quiet = 200);
     int idle;
     int beats_seen;
     wait_sent();
     idle = 0;
     beats_seen = fabric.beats;
-    while (!fabric.case_complete() && idle < 8000) begin
+    while (!fabric.case_complete() && idle < 8000 && !(idle >= 400 && fabric.rest_may_be_lost())) begin
       @(posedge host_clk);
       idle = fabric.beats == beats_seen ? idle + 1 : 0;
       beats_seen = fabric.beats;
+    end
+    if (!fabric.case_complete() && fabric.rest_may_be_lost()) begin
+      fabric.accept_lost_rest();
     end
     if (!fabric.case_complete()) begin
       fail($sformatf("case %s: output did not drain, %0d of %0d bytes and %0d of %0d status beats%s",
@@ -301,7 +309,7 @@ module jpf_tb;
                      fabric.status_total, fabric.resync ? ", still looking for the stream after a host reset" : ""));
       $display("fabric: %0d credits outstanding, %0d beats", fabric.outstanding, fabric.beats);
     end
-    host_cycles(200);
+    host_cycles(quiet);
   endtask
 
   task automatic run_case(input string name);
@@ -531,6 +539,31 @@ module jpf_tb;
     report_rate("backlog_short_records_chunks_per_kcycle", "backlog with one short record a chunk, settled",
                 storage.part_chunks[1], storage.part_first_cycle[1], storage.part_last_cycle[1]);
     named_check("backlog_short_records", errors_start);
+  endtask
+
+  // A 100-chunk record and then two records in every chunk, within the rate
+  // condition. The rate counts rounds 16 to 23, between the case's first two
+  // status requests.
+  task automatic run_record_pairs();
+    int errors_start;
+    errors_start = total_errors();
+    full_rate();
+    run_case("record_pairs");
+    report_settling("record pairs", 0);
+    report_rate("record_pairs_chunks_per_kcycle", "record pairs, rounds 16 to 23",
+                storage.part_chunks[1], storage.part_first_cycle[1], storage.part_last_cycle[1]);
+    named_check("record_pairs_at_full_rate", errors_start);
+  endtask
+
+  // The transition row's holding register is zero after a core reset, so a
+  // high half written alone writes a row whose low half is zero.
+  task automatic run_transition_hold();
+    int errors_start;
+    errors_start = total_errors();
+    random_timing();
+    run_case("transition_hold");
+    next_case("transition_hold_reset");
+    named_check("transition_holding_register_reset", errors_start);
   endtask
 
   task automatic run_functional();
@@ -837,9 +870,14 @@ module jpf_tb;
     end
 
     // Review 6a: a host reset while the fabric holds part of a record and
-    // withholds credits, so the record's tail is still inside jpf.
+    // withholds credits, so the record's tail is still inside jpf. jpf starts
+    // the case holding no credit, so that the reset comes after the first
+    // record's first beat, and records follow beyond the egress FIFO.
     errors_start = total_errors();
     reset_timing();
+    fabric.credit_hold = 1'b1;
+    host_reset(RESET_MIN_NS);
+    fabric.credit_hold = 1'b0;
     fabric.credit_limit = 1;
     fabric.hold_inside_record = 1'b1;
     resyncs = fabric.resyncs_to_record_start;
@@ -898,6 +936,234 @@ module jpf_tb;
     credit_audit("host released first");
     named_check("review_6c_host_released_first", errors_start);
     named_check("review_8_both_resets_host_first", errors_start);
+  endtask
+
+  // Waits until jpf has taken beat index of the running case, and returns the
+  // time of the edge that took it.
+  task automatic wait_taken(input int index, output realtime taken_time);
+    while (storage.taken <= index) begin
+      @(negedge core_clk);
+    end
+    taken_time = storage.taken_time;
+  endtask
+
+  task automatic wait_until(input realtime time_ns);
+    if (time_ns > $realtime) begin
+      #(time_ns - $realtime);
+    end
+  endtask
+
+  function automatic int data_beat_index(input int chunk);
+    int seen;
+    seen = 0;
+    for (int i = 0; i < storage.beat_total; i++) begin
+      if (storage.beat_kind(i) == 2'd0) begin
+        if (seen == chunk) begin
+          return i;
+        end
+        seen++;
+      end
+    end
+    return -1;
+  endfunction
+
+  // One status request after the case, in which the fabric checks host_cut
+  // against the records that the host resets cut.
+  task automatic request_status(input string name);
+    int answered;
+    int waited;
+    fabric.start_extra_status();
+    answered = fabric.status_beats;
+    storage.extra_beat = {2'b00, 2'd2, 248'd0, 8'h01};
+    storage.extra_pending = 1;
+    waited = 0;
+    while (fabric.status_beats == answered && waited < 400) begin
+      @(posedge host_clk);
+      waited++;
+    end
+    if (fabric.status_beats == answered) begin
+      fail($sformatf("%s: status request after the case not answered", name));
+    end
+    fabric.extra_statuses = 0;
+  endtask
+
+  // Host resets around a status request between short records. Chunks 91 to
+  // 94 hold a 108-byte record and chunks 95 to 97 five short ones after a
+  // status request. A host reset may lose only what the egress FIFO held and
+  // the record that the fabric held open, and the fabric checks every record
+  // and status beat after it.
+  task automatic run_host_recovery();
+    int errors_start;
+    int chunk_91;
+    int chunk_97;
+    int long_record;
+    int window;
+    bit scenario;
+    realtime taken_91;
+    realtime taken_97;
+    realtime last_byte;
+    full_rate();
+
+    // Without a reset, for the tables and the time that the sequence takes
+    errors_start = total_errors();
+    start_case(recovery_case);
+    chunk_91 = data_beat_index(91);
+    wait_taken(chunk_91, taken_91);
+    while (fabric.byte_position < fabric.byte_total) begin
+      @(negedge host_clk);
+    end
+    last_byte = $realtime;
+    drain(recovery_case);
+    window = int'((last_byte - taken_91) / core_period_ns) + 2;
+    $display("recovery: last record byte at the host %0d core cycles after chunk 91 was taken", window - 2);
+    named_check("records_in_order_without_reset", errors_start);
+
+    // Case A: 18 ns after chunk 97, before the 108-byte record reaches the host
+    errors_start = total_errors();
+    next_recovery_case();
+    chunk_97 = data_beat_index(97);
+    long_record = fabric.record_starts[fabric.record_starts.size() - 6];
+    wait_taken(chunk_97, taken_97);
+    wait_until(taken_97 + 18.0);
+    scenario = fabric.byte_position <= long_record;
+    $display("recovery: host reset with %0d of the bytes before the 108-byte record at the host, %0d to go",
+             fabric.byte_position, long_record - fabric.byte_position);
+    host_reset(RESET_MIN_NS);
+    drain(recovery_registers_case, 40);
+    request_status(recovery_registers_case);
+    named_check("host_reset_keeps_records_behind_fifo", errors_start, scenario);
+
+    // Three minimum-length host resets 20 ns apart
+    errors_start = total_errors();
+    next_recovery_case();
+    wait_taken(chunk_97, taken_97);
+    wait_until(taken_97 + 18.0);
+    for (int i = 0; i < 3; i++) begin
+      if (i > 0) begin
+        #(RESET_MIN_NS);
+      end
+      host_reset(RESET_MIN_NS);
+    end
+    drain(recovery_registers_case, 40);
+    request_status(recovery_registers_case);
+    named_check("three_host_resets_keep_records_behind_fifo", errors_start);
+
+    // The reset in each core cycle from chunk 91 to the last record byte
+    errors_start = total_errors();
+    for (int offset = 0; offset < window; offset++) begin
+      next_recovery_case();
+      wait_taken(data_beat_index(91), taken_91);
+      wait_until(taken_91 + offset * core_period_ns);
+      host_reset(RESET_MIN_NS);
+      drain(recovery_registers_case, 40);
+      request_status(recovery_registers_case);
+    end
+    named_check("host_reset_sweep_keeps_records_behind_fifo", errors_start);
+
+    run_host_cut();
+    run_host_resets_in_traffic();
+  endtask
+
+  task automatic next_recovery_case();
+    core_reset(RESET_MIN_NS);
+    core_cycles(12);
+    full_rate();
+    start_case(recovery_registers_case);
+  endtask
+
+  // Case B: the host gives one or two credits, the fabric takes the first
+  // beats of a record of three to seven beats, and a host reset 50 to 150
+  // core cycles later cuts it. host_cut must count each cut record.
+  task automatic run_host_cut();
+    int errors_start;
+    int requests [$];
+    int credits;
+    int given;
+    int answered;
+    int waited;
+    errors_start = total_errors();
+    core_reset(RESET_MIN_NS);
+    core_cycles(12);
+    full_rate();
+    fabric.credit_hold = 1'b1;
+    storage.load_case("host_cut");
+    for (int i = 0; i < storage.beat_total; i++) begin
+      if (storage.is_status_request(storage.beats[i])) begin
+        requests.push_back(i);
+      end
+    end
+    storage.pause_at = data_beat_index(0);
+    start_case("host_cut");
+
+    for (int round = 0; round < HOST_CUT_ROUNDS; round++) begin
+      // jpf holds no credit after an idle host reset, and then exactly one
+      // or two.
+      fabric.credit_hold = 1'b1;
+      host_reset(RESET_MIN_NS);
+      credits = 1 + round % 2;
+      given = fabric.credits_given;
+      fabric.credit_limit = credits;
+      fabric.credit_hold = 1'b0;
+      while (fabric.credits_given < given + credits) begin
+        @(posedge host_clk);
+      end
+      fabric.credit_hold = 1'b1;
+
+      storage.pause_at = requests[round];
+      waited = 0;
+      while (!(fabric.in_record && fabric.outstanding == 0) && waited < 2000) begin
+        @(posedge host_clk);
+        waited++;
+      end
+      if (!fabric.in_record) begin
+        fail($sformatf("host_cut round %0d: the fabric never held part of the record", round));
+      end
+      core_cycles($urandom_range(150, 50));
+      host_reset(RESET_MIN_NS);
+
+      host_full_rate();
+      answered = fabric.status_beats;
+      fabric.credit_hold = 1'b0;
+      storage.pause_at = round + 1 < HOST_CUT_ROUNDS ? requests[round] + 1 : -1;
+      waited = 0;
+      while (fabric.status_beats == answered && waited < 2000) begin
+        @(posedge host_clk);
+        waited++;
+      end
+      if (fabric.status_beats == answered) begin
+        fail($sformatf("host_cut round %0d: no status beat after the reset", round));
+      end
+      else if (fabric.last_host_cut != 32'(round + 1)) begin
+        fail($sformatf("host_cut round %0d: host_cut reads %0d after %0d records were cut with %0d credits",
+                       round, fabric.last_host_cut, round + 1, credits));
+      end
+    end
+    storage.pause_at = -1;
+    drain("host_cut");
+    named_check("host_cut_counts_each_cut_record", errors_start);
+  endtask
+
+  // Host resets at random points of the workload, with the host taking every
+  // beat between them. host_cut after the case must count the records that
+  // the resets cut.
+  task automatic run_host_resets_in_traffic();
+    int errors_start;
+    int resets;
+    errors_start = total_errors();
+    core_reset(RESET_MIN_NS);
+    core_cycles(12);
+    full_rate();
+    start_case("workload");
+    resets = 0;
+    while (resets < MID_TRAFFIC_RESETS && !storage.finished()) begin
+      core_cycles($urandom_range(400, 150));
+      host_reset(RESET_MIN_NS);
+      resets++;
+    end
+    drain("workload");
+    request_status("workload");
+    $display("%0d host resets in the workload, %0d to %0d records cut", resets, fabric.cut_least, fabric.cut_most);
+    named_check("host_cut_over_resets_in_traffic", errors_start, resets == MID_TRAFFIC_RESETS);
   endtask
 
   // Reset carried across the egress FIFO: the reset is asserted in each core
@@ -986,10 +1252,13 @@ module jpf_tb;
         "workload":         run_workload();
         "rate":             run_rate();
         "backlog":          run_backlog();
+        "record_pairs":     run_record_pairs();
         "functional":       run_functional();
+        "transition_hold":  run_transition_hold();
         "backpressure":     run_backpressure();
         "core_reset":       run_core_reset();
         "host_reset":       run_host_reset();
+        "host_recovery":    run_host_recovery();
         "both_resets":      run_both_resets();
         "reset_sweep":      run_reset_sweep();
         default:            fail({"unknown test ", test});

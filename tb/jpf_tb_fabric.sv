@@ -25,6 +25,10 @@ module jpf_tb_fabric (
   localparam logic [1:0] KIND_STATUS = 2'd1;
   localparam logic [1:0] KIND_ABORT  = 2'd2;
 
+  // Beats that a host reset may lose besides the record that it cuts: the
+  // egress FIFO's eight and the output register's one
+  localparam int EGRESS_BEATS = 9;
+
   // Expected output of the running case
   logic [19:0]  expected_bytes  [MAX_BYTES];
   logic [287:0] expected_status [MAX_STATUS];
@@ -60,11 +64,18 @@ module jpf_tb_fabric (
   bit resync;
   int resync_from;
   bit resync_mid_record;
+  int resync_origin_byte;
+  int resync_origin_status;
+  int resync_resets;
   int candidate_start    [$];
   int candidate_position [$];
   bit candidates_built;
-  int skipped_records;
   logic [31:0] last_host_cut;
+  int cut_least;
+  int cut_most;
+  bit cut_reported;
+  bit port_record_at_reset;
+  bit port_open_at_reset;
   bit host_reset_at_previous_edge;
   bit host_reset_started;
   bit host_reset_released;
@@ -113,6 +124,8 @@ module jpf_tb_fabric (
     credit_at_release = 1'b1;
     hold_inside_record = 1'b0;
     credit_overflow = 1'b0;
+    port_record_at_reset = 1'b0;
+    port_open_at_reset = 1'b0;
     outstanding = 0;
     pause_left = 0;
     in_record = 1'b0;
@@ -123,9 +136,14 @@ module jpf_tb_fabric (
     resync = 1'b0;
     resync_from = 0;
     resync_mid_record = 1'b0;
+    resync_origin_byte = 0;
+    resync_origin_status = 0;
+    resync_resets = 0;
     candidates_built = 1'b0;
-    skipped_records = 0;
     last_host_cut = '0;
+    cut_least = 0;
+    cut_most = 0;
+    cut_reported = 1'b0;
     host_reset_at_previous_edge = 1'b0;
     host_reset_started = 1'b0;
     host_reset_released = 1'b0;
@@ -180,8 +198,10 @@ module jpf_tb_fabric (
     resync = 1'b0;
     candidates_built = 1'b0;
     host_reset_in_case = 1'b0;
-    skipped_records = 0;
     last_host_cut = '0;
+    cut_least = 0;
+    cut_most = 0;
+    cut_reported = 1'b0;
     byte_position = 0;
     status_position = 0;
     loaded = 1'b1;
@@ -216,6 +236,13 @@ module jpf_tb_fabric (
     if (extra_reference_valid && (out_data & mask) != (extra_reference & mask)) begin
       fail($sformatf("status beat after the case is %h, expected %h", out_data, extra_reference));
     end
+    if (host_reset_in_case && !cut_reported
+        && (int'(out_data[239:208]) < cut_least || int'(out_data[239:208]) > cut_most)) begin
+      cut_reported = 1'b1;
+      fail($sformatf("host_cut %0d after the case, with %0d to %0d records cut at the host end",
+                     out_data[239:208], cut_least, cut_most));
+    end
+    last_host_cut = out_data[239:208];
     extra_reference = out_data;
     extra_reference_valid = 1'b1;
   endtask
@@ -251,8 +278,11 @@ module jpf_tb_fabric (
     end
   end
 
+  // The beat on the port when host_rst_n falls never reaches the fabric.
   always @(negedge host_rst_n) begin
     host_reset_released = 1'b0;
+    port_record_at_reset = out_valid && out_kind == KIND_RECORD && out_count >= 1 && out_count <= 32;
+    port_open_at_reset = port_record_at_reset && !out_end[int'(out_count) - 1];
   end
 
   function automatic bit give_credit();
@@ -302,9 +332,12 @@ module jpf_tb_fabric (
     end
   end
 
-  // Host reset: the fabric drops its partial record and the stream may
-  // resume at any later record start.
+  // Host reset: the fabric drops its partial record, which host_cut counts,
+  // and the stream resumes at a later record start or status beat. What the
+  // egress FIFO and the output register may have held from the fabric's
+  // place on may be lost, and nothing after it.
   task automatic start_host_reset();
+    bit open_after_port;
     host_reset_started = 1'b1;
     if (core_cut) begin
       old_stream_closed = 1'b1;
@@ -315,15 +348,74 @@ module jpf_tb_fabric (
     if (!loaded) begin
       return;
     end
+
+    // A record beat that was on the port when the reset fell never reached
+    // the fabric, but jpf may have counted it as sent.
+    open_after_port = in_record;
+    if (port_record_at_reset) begin
+      open_after_port = port_open_at_reset;
+    end
+    else if (out_valid && out_kind == KIND_RECORD && out_count >= 1 && out_count <= 32) begin
+      open_after_port = !out_end[int'(out_count) - 1];
+    end
+    cut_least += in_record && open_after_port ? 1 : 0;
+    cut_most += in_record || open_after_port ? 1 : 0;
+
     host_reset_in_case = 1'b1;
     if (!resync) begin
       resync_mid_record = in_record;
       resync_from = next_record_start(byte_position, in_record);
+      resync_origin_byte = byte_position;
+      resync_origin_status = status_position;
+      resync_resets = 0;
       resync = 1'b1;
       candidates_built = 1'b0;
     end
+    resync_resets++;
     in_record = 1'b0;
   endtask
+
+  function automatic int status_byte(input int position);
+    return int'(expected_status[position][287:256]);
+  endfunction
+
+  // Fewest beats that hold the stream from the fabric's place at the first
+  // host reset through a record byte, or through a status beat when
+  // last_status is set. A record beat is short only before a status beat.
+  function automatic int beats_through(input int last_byte, input int last_status);
+    int count;
+    int run;
+    int position;
+    int next;
+    int status;
+    count = 0;
+    run = 0;
+    position = resync_origin_byte;
+    status = resync_origin_status;
+    while (1) begin
+      if (status < status_total && status_byte(status) <= position
+          && (last_status >= 0 ? status <= last_status : status_byte(status) <= last_byte)) begin
+        count += (run + 31) / 32 + 1;
+        run = 0;
+        if (status == last_status) begin
+          return count;
+        end
+        status++;
+      end
+      else if (last_status < 0 ? position <= last_byte : position < status_byte(last_status)) begin
+        next = last_status < 0 ? last_byte + 1 : status_byte(last_status);
+        if (status < status_total && status_byte(status) > position && status_byte(status) < next) begin
+          next = status_byte(status);
+        end
+        run += next - position;
+        position = next;
+      end
+      else begin
+        return count + (run + 31) / 32;
+      end
+    end
+    return count;
+  endfunction
 
   function automatic int next_record_start(input int position, input bit open_record);
     int start;
@@ -451,8 +543,7 @@ module jpf_tb_fabric (
         resync = 1'b0;
         return;
       end
-      resolve_resync(int'(expected_status[found][287:256]), int'(expected_status[found][287:256]));
-      status_position = found;
+      resolve_resync(status_byte(found), status_byte(found), found);
     end
 
     if (status_position >= status_total) begin
@@ -468,9 +559,9 @@ module jpf_tb_fabric (
       fail($sformatf("status beat %0d is %h, expected %h", status_position, out_data, expected[255:0]));
     end
     if (host_reset_in_case) begin
-      if (out_data[239:208] < last_host_cut || int'(out_data[239:208]) > skipped_records) begin
-        fail($sformatf("host_cut %0d, with %0d records lost to host resets",
-                       out_data[239:208], skipped_records));
+      if (out_data[239:208] < last_host_cut || int'(out_data[239:208]) > cut_most) begin
+        fail($sformatf("host_cut %0d after %0d, with at most %0d records cut at the host end",
+                       out_data[239:208], last_host_cut, cut_most));
       end
       last_host_cut = out_data[239:208];
     end
@@ -523,24 +614,78 @@ module jpf_tb_fabric (
     return 1'b1;
   endfunction
 
-  task automatic resolve_resync(input int start, input int position);
+  // The stream resumes at the record that starts at byte start, or at the
+  // status beat resume_status. Records that start before it, besides the one
+  // that the fabric held open, and status beats before it are lost, and
+  // each of them must fit in the beats that the egress end held.
+  task automatic resolve_resync(input int start, input int position, input int resume_status);
     int lost;
+    int last_record;
+    int last_status;
+    int needed;
+    int capacity;
+    bit through_status;
     lost = resync_mid_record ? 1 : 0;
+    last_record = -1;
     foreach (record_starts[i]) begin
       if (record_starts[i] >= resync_from && record_starts[i] < start) begin
         lost++;
+        last_record = record_starts[i];
       end
     end
-    skipped_records += lost;
-
-    // Status beats due before the resumed record were in the egress FIFO.
-    while (status_position < status_total && int'(expected_status[status_position][287:256]) < start) begin
-      status_position++;
+    last_status = resume_status > status_position ? resume_status - 1 : -1;
+    through_status = last_status >= 0 && (last_record < 0 || status_byte(last_status) > last_record);
+    needed = through_status ? beats_through(0, last_status) : last_record >= 0 ? beats_through(last_record, -1) : 0;
+    capacity = EGRESS_BEATS * resync_resets + resync_resets - 1;
+    if (needed > capacity) begin
+      fail($sformatf("host reset lost %0d records and %0d status beats, which fill at least %0d beats from byte %0d, more than the %0d that the egress end held",
+                     lost, resume_status - status_position, needed, resync_origin_byte, capacity));
     end
+
+    status_position = resume_status;
     byte_position = position;
     resync = 1'b0;
     candidates_built = 1'b0;
   endtask
+
+  // After a host reset the rest of the case may have been in the egress end.
+  function automatic bit rest_may_be_lost();
+    int last_record;
+    int needed;
+    if (!loaded || !resync || in_record) begin
+      return 1'b0;
+    end
+    last_record = -1;
+    foreach (record_starts[i]) begin
+      if (record_starts[i] >= resync_from) begin
+        last_record = record_starts[i];
+      end
+    end
+    if (status_total > status_position && (last_record < 0 || status_byte(status_total - 1) > last_record)) begin
+      needed = beats_through(0, status_total - 1);
+    end
+    else begin
+      needed = last_record >= 0 ? beats_through(last_record, -1) : 0;
+    end
+    return needed <= EGRESS_BEATS * resync_resets + resync_resets - 1;
+  endfunction
+
+  task automatic accept_lost_rest();
+    byte_position = byte_total;
+    status_position = status_total;
+    resync = 1'b0;
+    candidates_built = 1'b0;
+  endtask
+
+  // First status beat after the resumed record's start
+  function automatic int status_after(input int start);
+    int position;
+    position = status_position;
+    while (position < status_total && status_byte(position) <= start) begin
+      position++;
+    end
+    return position;
+  endfunction
 
   task automatic take_record();
     int count;
@@ -588,7 +733,7 @@ module jpf_tb_fabric (
       end
       if (candidate_start.size() == 1) begin
         start = candidate_start[0];
-        resolve_resync(start, candidate_position[0] - count);
+        resolve_resync(start, candidate_position[0] - count, status_after(start));
         resyncs_to_record_start++;
       end
       else begin

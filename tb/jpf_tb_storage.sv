@@ -32,6 +32,7 @@ module jpf_tb_storage (
   bit pace_status;
   bit junk;
   bit hold;
+  int pause_at;
 
   // Beats sent outside a case (status requests of the credit check)
   int          extra_pending;
@@ -57,6 +58,10 @@ module jpf_tb_storage (
   longint last_chunk_cycle;
   int     beats_sent;
 
+  // Beats of the case that jpf has taken, and the time of the last
+  int      taken;
+  realtime taken_time;
+
   // The same, split at the case's status requests
   localparam int PARTS = 4;
 
@@ -68,6 +73,7 @@ module jpf_tb_storage (
   logic         next_valid;
   logic [259:0] next_beat_value;
   bit           next_junk;
+  bit           next_of_case;
   int           errors;
 
   task automatic fail(input string message);
@@ -86,6 +92,7 @@ module jpf_tb_storage (
     pace_status = 1'b0;
     junk = 1'b0;
     hold = 1'b0;
+    pause_at = -1;
     extra_pending = 0;
     extra_beat = '0;
     credits = 0;
@@ -100,6 +107,8 @@ module jpf_tb_storage (
     first_chunk_cycle = 0;
     last_chunk_cycle = 0;
     beats_sent = 0;
+    taken = 0;
+    taken_time = 0;
     part = 0;
     for (int i = 0; i < PARTS; i++) begin
       part_chunks[i] = 0;
@@ -109,6 +118,7 @@ module jpf_tb_storage (
     next_valid = 1'b0;
     next_beat_value = '0;
     next_junk = 1'b0;
+    next_of_case = 1'b0;
     errors = 0;
   end
 
@@ -136,6 +146,7 @@ module jpf_tb_storage (
     status_requests_counted = 0;
     status_run = 0;
     chunks = 0;
+    taken = 0;
     part = 0;
     for (int i = 0; i < PARTS; i++) begin
       part_chunks[i] = 0;
@@ -214,6 +225,10 @@ module jpf_tb_storage (
     // Beat captured at this edge
     if (in_valid && !next_junk && core_rst_n) begin
       beats_sent++;
+      if (next_of_case) begin
+        taken++;
+        taken_time = $realtime;
+      end
       if (in_kind == KIND_DATA) begin
         if (chunks == 0) begin
           first_chunk_cycle = cycle;
@@ -234,6 +249,7 @@ module jpf_tb_storage (
     // Beat for the next edge
     next_valid = 1'b0;
     next_junk = 1'b0;
+    next_of_case = 1'b0;
     if (!core_rst_n) begin
       if (junk && $urandom_range(1) == 1) begin
         next_valid = 1'b1;
@@ -251,12 +267,13 @@ module jpf_tb_storage (
       extra_pending--;
       credits--;
     end
-    else if (playing && next_beat < beat_total && credits > 0 && !hold) begin
+    else if (playing && next_beat < beat_total && credits > 0 && !hold && next_beat != pause_at) begin
       if (is_status_request(beats[next_beat]) && !status_may_go()) begin
         pace_cycles++;
       end
       else if (gap_percent == 0 || $urandom_range(99) >= gap_percent) begin
         next_valid = 1'b1;
+        next_of_case = 1'b1;
         next_beat_value = beats[next_beat];
         if (is_status_request(next_beat_value)) begin
           if (status_run < 2) begin
