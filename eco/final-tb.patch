@@ -5,17 +5,17 @@
    // Case groups
    string functional_cases [] = '{"basic", "hash_seed", "values", "dense", "errors", "config_traffic",
 -                                 "chunk_edges", "config_space", "framing", "nesting", "after_reset"};
--  string rate_cases       [] = '{"short_records", "array_values", "backlog"};
+-  string rate_cases       [] = '{"short_records", "array_values", "backlog_half_filled"};
 +                                 "chunk_edges", "config_space", "framing", "nesting", "after_reset",
 +                                 "final_index_depth", "final_index_chunks", "final_index_paths",
 +                                 "final_index_config", "final_index_chains", "final_index_compose"};
-+  string rate_cases       [] = '{"short_records", "array_values", "backlog", "final_index_rate"};
++  string rate_cases       [] = '{"short_records", "array_values", "backlog_half_filled", "final_index_rate"};
    string reset_cases      [] = '{"basic", "hash_seed", "values", "dense", "config_traffic"};
    string sweep_case = "basic";
- 
-@@ -470,6 +472,10 @@
+   string sweep_registers_case = "sweep";
+@@ -521,6 +523,10 @@
+                       storage.part_chunks[1], storage.part_first_cycle[1], storage.part_last_cycle[1]);
            named_check("backlog_half_filled_chunks", errors_start);
-           named_check("backlog_short_records", errors_start);
          end
 +        "final_index_rate": begin
 +          report_figure("index_steps_chunks_per_kcycle", rate_cases[i]);
@@ -24,7 +24,7 @@
          default: begin
            report_figure({rate_cases[i], "_chunks_per_kcycle"}, rate_cases[i]);
            named_check(rate_cases[i], errors_start);
-@@ -540,6 +546,15 @@
+@@ -634,6 +640,15 @@
            named_check("state_stack_at_every_depth", errors_start);
            named_check("record_ends_in_flushed_beats", errors_start);
          end
@@ -48,9 +48,9 @@
    localparam logic [1:0] KIND_ABORT  = 2'd2;
 +  localparam logic [7:0] REVISION    = 8'd1;  // the revision under test
  
-   // Expected output of the running case
-   logic [19:0]  expected_bytes  [MAX_BYTES];
-@@ -165,6 +166,11 @@
+   // Beats that a host reset may lose besides the record that it cuts: the
+   // egress FIFO's eight and the output register's one
+@@ -183,6 +184,11 @@
        $readmemh({"tests/cases/", name, "/status.hex"}, expected_status);
      end
  
