@@ -68,16 +68,16 @@
     "plusargs": [
       "+test=workload",
       "+test=rate",
-      "+test=functional +seed=1",
-      "+test=functional +seed=2",
+      "+test=backlog",
+      "+test=record_pairs",
+      "+test=functional +seed=1 +repeat=2",
+      "+test=transition_hold",
       "+test=backpressure",
-      "+test=core_reset +seed=1",
-      "+test=core_reset +seed=2",
-      "+test=host_reset +seed=1",
-      "+test=host_reset +seed=2",
-      "+test=both_resets +seed=1",
-      "+test=both_resets +seed=2",
-      "+test=reset_sweep"
+      "+test=core_reset +seed=1 +repeat=2",
+      "+test=host_reset +seed=1 +repeat=2",
+      "+test=both_resets +seed=1 +repeat=2",
+      "+test=reset_sweep",
+      "+test=host_recovery"
     ]
   },
   "spec": "doc/specification.rst",
