@@ -88,18 +88,25 @@ module jpf_config
   logic [127:0] trans_low;
   logic [63:0]  trans_high;
 
+  logic         trans_low_enable;
+
   assign trans_low_write = write && trans_address_hit && !address[0];
   assign trans_high_write = write && trans_address_hit && address[0];
+  assign trans_low_enable = reset || trans_low_write;
 
   jpf_clock_gate u_trans_low_gate (
     .clock       (clock),
-    .enable      (trans_low_write),
+    .enable      (trans_low_enable),
     .test_enable (scan_en),
     .gated_clock (trans_low_clock)
   );
 
   always_ff @(posedge trans_low_clock) begin
-    trans_low <= group.config_data;
+    if (reset) begin
+      trans_low <= '0;
+    end else begin
+      trans_low <= group.config_data;
+    end
   end
 
   jpf_clock_gate u_trans_high_gate (
