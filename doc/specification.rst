@@ -491,14 +491,14 @@ the host could take. The 100 short records take 50 cycles to pack and 700 /
 cycles a round. Every round therefore leaves a backlog, the descriptor queue
 fills (each short record takes an entry, so it fills before the buffer does),
 the event stage holds, and the input settles at the packer's pace, which is at
-most 312 / (312 + 10.4 - 2.0) = 974 chunks per 1,000 cycles. The bench's rate
+most 312 / (312 + 10.4 - 2.0) = 974 chunks per 1,000 cycles. The bench's backlog
 run measures 945 at commits ``ce3b7a9`` and ``a7dfe7f``, 330 cycles a round,
 because the FIFO is not full when the short records begin: the packer reserves
 room for each beat that it starts, sees the host's reads only through the read
 pointer's synchronizer, and a beat reaches the FIFO five cycles after the
 scheduler starts it.
 
-The bench runs 24 rounds of this case, in which the queue fills, and then
+The backlog run plays 24 rounds of this case, in which the queue fills, and then
 measures 8 rounds. A run of 12 rounds ends before the queue fills and reads
 1,000 chunks per 1,000 cycles, which hid the limit. The round's passing share
 is 75.0%, but its worst stretch of 2,048 chunks holds 77.4% passing bytes, a
@@ -1256,7 +1256,9 @@ Building and checking the final
 floorplan and pin order included, is the base's. ``signoff/jpf_final.toml``
 (``jpf-final``) has the base's limits and sign-off settings and a frozen table
 that holds pins, pin order and outline to the base's routed database.
-``make final-function`` runs its function checks.
+``make final-function`` runs its function checks, and ``make signoff
+VARIANT=final`` its whole sign-off and our own checks on the final's RTL and
+database.
 
 The final's testbench is the base's with two changes. It expects revision 1
 in every status beat, since the base's cases come from the model of the base.
@@ -1403,11 +1405,14 @@ hashes, framing of malformed input and predicate ordering against hand-worked
 values.
 
 The self-checking testbench is written from this document and the interface
-document, independently of the RTL. Its runs are a sustained workload that
-prints the throughput figure and gives the activity for power, the rate cases
-of short records, array values and backlogs, a functional run over hashing,
-values, dense chunks, errors and configuration during traffic, and resets of
-each domain alone and of both, in mid-traffic.
+document, independently of the RTL. Its twelve runs are a sustained workload that
+prints the throughput figure and gives the activity for power, a rate run of
+short records, array values and a backlog of half-filled chunks, the backlog
+case with one short record a chunk alone, two short records a chunk after a
+long record, a functional run over hashing, values, dense chunks, errors and
+configuration during traffic, the transition row's holding register across a
+core reset, and resets of each domain alone, of both, and of the host end
+through a stream of records, in mid-traffic.
 
 Our own scripts cover what sign-off does not measure: the verdict latency
 (``scripts/check_latency.sh``), utilization by both figures with the other
