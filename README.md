@@ -97,7 +97,8 @@ The final revision's figures, from its own runs before it was merged
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Function checks | as the base | bench 16 of 16 before the backlog case was lengthened, 100% of 2,019 lines and 671 branches, mutants 30 of 30 and 19 of 20; on `c5b8102` and `b30e7c6` the lengthened backlog case fails as on the base, 15 of 16 | `make final-function`, `562caec`, `c5b8102` and `b30e7c6` | open with the base's row |
-| Rate with index steps, latency | 1000 chunks per kcycle; 13 and 17 cycles | 1000 on every array-index rate case; 13 and 17 cycles | same runs | met |
+| Rate with index steps | 1000 chunks per kcycle | 1000 on every array-index rate case | same runs | met |
+| Verdict latency and four-state reset on the final's RTL | 16 cycles, 12 + ceil(n/4) above four events; no control output unknown | 13 and 13 cycles for a last chunk of four events, 17 for the 20-event chunk; every control output known | `make check-latency check-reset VARIANT=final`, `431ccf6` | met |
 | Cells | sign-off's bar of 150,000, as the base | 168,095 after flow synthesis, 7.0% over the base; 149,370 as sign-off counts them, 630 below the bar | `make synth VARIANT=final` and `signoff run signoff/jpf_final.toml --only size` on `23d6cdb` | met by sign-off's count |
 | Utilization in the base outline | about 54% | 53.2% by the specification's measure at global placement (sign-off's count 63.8%); pins, macros and outline equal to the base's | `make check-floorplan check-positions VARIANT=final` on that run | met at global placement |
 | Setup at placement, `core_clk` (SS) | WNS no worse than -47 ps, as the base | -45.0 ps (TNS -5.7 ns) after detailed placement and bounded repair, from -297.3 ps before repair, worst at the record buffer's `read_span`; the A1 row registers, which missed by 139.9 ps on the three-lookup chain (`76b6e56`), are no longer the worst | same run | met |
