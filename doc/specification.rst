@@ -588,6 +588,15 @@ third descriptor read, the window of six records and the column schedule that
 come with it. We therefore keep the packer that ends two records a cycle, and
 the case stays a known miss.
 
+Two short records in every chunk after a long record show the same limit
+within the rate condition. A 100-chunk passing record followed by 200 chunks
+that each hold ``{}`` and ``[]`` reads 902 chunks per 1,000 cycles, because the
+400 short records take 200 packer cycles, exactly their arrival time, and
+about 278 of their descriptors pile up behind the long record against the
+queue's 256. A packer that ends four records a cycle reaches 1,000 only with
+at least 312 queue entries, about 2,500 um2 more than the outline has room for
+(record pairs record). This case is a known miss too.
+
 The drop rule
 ^^^^^^^^^^^^^
 

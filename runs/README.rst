@@ -413,3 +413,12 @@ give the figure.
      - none
      - 1 router violation from the sixteenth iteration on (a short to VDD on M3), from 180,748 after the first
      - -
+   * - Record pairs, four-end packer and larger queue (``17_record_pairs.rst``)
+     - branch ``record-pairs``, ``6eadd65`` to ``4b73720``
+     - bench, and each module synthesized alone
+     - -77 on the packer's append stage (sized, unplaced)
+     - -13.7 on the packer alone
+     - -
+     - -
+     - -
+     - about 2,224 more for the smallest change that reaches 1,000, 5,216 more in the record buffer with 512 entries
