@@ -1,7 +1,9 @@
 // Host port: output registers, the host credit count and the aborted-record
 // beat. The credit count is cleared by the host reset alone. After a core
 // reset alone has cleared the egress FIFO while the fabric holds part of a
-// record, one aborted-record beat goes out before anything else.
+// record, one aborted-record beat goes out before anything else. The egress
+// FIFO also learns whether the fabric holds part of a record, which a host
+// reset then cuts.
 module jpf_egress
   import jpf_pkg::*;
 (
@@ -16,6 +18,7 @@ module jpf_egress
   input  logic [127:0] read_match,
   input  logic         core_cleared,
   output logic         read_enable,
+  output logic         fabric_in_record,
 
   output logic         out_valid,
   output logic [1:0]   out_kind,
@@ -76,6 +79,18 @@ module jpf_egress
       if (core_cleared && inside_record) begin
         abort_pending <= 1'b1;
       end
+    end
+  end
+
+  // The record that the fabric holds part of, and that a core reset has not
+  // already aborted. It lags inside_record by a cycle, because the fabric
+  // takes no beat once host_rst_n is low, so a beat still in the output
+  // registers when a host reset begins does not count as taken.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      fabric_in_record <= 1'b0;
+    end else begin
+      fabric_in_record <= inside_record && !abort_pending;
     end
   end
 

@@ -4,6 +4,8 @@
 // the read end reads empty), then each end clears its pointer once it has
 // seen the other end stopped. The write end resumes once the read end has
 // cleared, and the read end resumes once it sees the write end running.
+// The read end also tells the write end whether a host reset cut a record
+// that the fabric holds part of, and the write end counts it in host_cut.
 module jpf_egress_fifo (
   input  logic         clock,
   input  logic         reset,
@@ -20,6 +22,7 @@ module jpf_egress_fifo (
   output logic         write_ready,
   output logic [3:0]   write_free,
   output logic         host_clearing,
+  output logic         host_cut_increment,
 
   input  logic         read_enable,
   output logic         read_valid,
@@ -28,7 +31,8 @@ module jpf_egress_fifo (
   output logic [5:0]   read_count,
   output logic [31:0]  read_end,
   output logic [127:0] read_match,
-  output logic         core_cleared
+  output logic         core_cleared,
+  input  logic         fabric_in_record
 );
 
   localparam int DEPTH = 8;
@@ -58,6 +62,8 @@ module jpf_egress_fifo (
   logic [3:0]           write_pointer_next;
 
   logic host_reset_seen;
+  logic read_cut_seen;
+  logic cut_counted;
   logic read_stopped_seen;
   logic read_cleared_seen;
   logic [3:0] read_gray_seen;
@@ -66,6 +72,7 @@ module jpf_egress_fifo (
   logic read_stopped;
   logic read_cleared;
   logic read_cleared_flag;
+  logic read_cut;
   logic read_accept;
   logic read_clear;
   logic [3:0] read_pointer_next;
@@ -85,10 +92,10 @@ module jpf_egress_fifo (
   endfunction
 
   // Crossings
-  jpf_sync #(.WIDTH(7)) u_to_core (
+  jpf_sync #(.WIDTH(8)) u_to_core (
     .clock    (clock),
-    .data_in  ({host_reset, read_stopped, read_cleared_flag, read_gray}),
-    .data_out ({host_reset_seen, read_stopped_seen, read_cleared_seen, read_gray_seen})
+    .data_in  ({read_cut, host_reset, read_stopped, read_cleared_flag, read_gray}),
+    .data_out ({read_cut_seen, host_reset_seen, read_stopped_seen, read_cleared_seen, read_gray_seen})
   );
 
   jpf_sync #(.WIDTH(6)) u_to_host (
@@ -126,6 +133,23 @@ module jpf_egress_fifo (
   // The pulse that tells jpf_pack that the write end has been cleared. It is
   // registered in jpf_pack, beside the logic that it stops, rather than here.
   assign host_clearing = write_clear && !write_cleared && !reset;
+
+  // A record cut at the host end is counted once, when the write end clears.
+  // The flag stays set until the read end drops its cut flag, so that a
+  // second clear seen before the read end has resumed counts nothing.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      host_cut_increment <= 1'b0;
+      cut_counted <= 1'b0;
+    end else begin
+      host_cut_increment <= host_clearing && read_cut_seen && !cut_counted;
+      if (host_clearing && read_cut_seen) begin
+        cut_counted <= 1'b1;
+      end else if (!read_cut_seen) begin
+        cut_counted <= 1'b0;
+      end
+    end
+  end
 
   // Write pointer
   assign write_ready = !write_stopped;
@@ -199,6 +223,17 @@ module jpf_egress_fifo (
     // sees the cleared pointer no later than the flag.
     read_cleared_flag <= read_cleared;
     core_cleared <= read_clear && !read_cleared && !host_reset;
+  end
+
+  // Cut record: taken at the first edge of a host reset, while the read end
+  // still runs, and dropped once the write end is seen running again outside
+  // the host reset. A core reset drops it too, since it clears host_cut.
+  always_ff @(posedge host_clock) begin
+    if (host_reset && !read_stopped) begin
+      read_cut <= fabric_in_record;
+    end else if (core_reset_seen || (!host_reset && !write_stopped_seen)) begin
+      read_cut <= 1'b0;
+    end
   end
 
   // Read pointer

@@ -36,7 +36,6 @@ module jpf_pack
   input  logic          status_valid,
   input  logic [255:0]  status_data,
   output logic          status_pop,
-  output logic          host_cut_increment,
 
   output logic          write_enable,
   output logic [1:0]    write_kind,
@@ -416,14 +415,6 @@ module jpf_pack
     if (issue_read) begin
       read_row <= pair[8:1];
       read_half <= pair[0];
-    end
-  end
-
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      host_cut_increment <= 1'b0;
-    end else begin
-      host_cut_increment <= host_cleared && started;
     end
   end
 

@@ -122,8 +122,8 @@ module jpf_status
     end
   end
 
-  // host_cut_increment comes from the host end of the packer, across the
-  // block. It is registered here first, which host_cut allows because it is
+  // host_cut_increment comes from the write end of the egress FIFO, across
+  // the block. It is registered here first, which host_cut allows because it is
   // not aligned with the stream.
   logic host_cut_pending;
 
