@@ -742,6 +742,10 @@ check takes it. The registers are named as in the netlist.
      - ``write_stopped``, and ``read_stopped`` and ``read_cleared_flag``
      - ``u_to_host``, ``u_to_core``
      - two-flop synchronizer
+   * - cut flag
+     - ``read_cut`` (``host_clk``)
+     - ``u_to_core``
+     - two-flop synchronizer
    * - FIFO entries
      - ``u_egress_fifo.entry[0..7].beat`` (``core_clk``, gated)
      - the output registers of ``jpf_egress`` and its ``inside_record``
@@ -817,6 +821,14 @@ the other end. A pointer is cleared only when both ends have stopped, and an
 end resumes only after the other has resumed. The sequence takes a few
 crossings of up to three cycles of the receiving clock each, which we budget
 at 12 ns, inside the minimum reset length of 20 ns.
+
+At the first ``host_clk`` edge of a host reset the read end records in
+``read_cut`` whether the fabric holds part of a record, that is, whether it
+has taken a beat of a record whose end it has not taken. A beat still in the
+output register does not count as taken. The flag crosses with the other
+flags, and the write end adds one to ``host_cut`` when it clears, once a
+reset. A record that a core reset has already closed with an aborted beat is
+not counted.
 
 Clock gates
 ^^^^^^^^^^^

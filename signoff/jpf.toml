@@ -70,6 +70,12 @@ reason = "the host reset is carried into core_clk through a jpf_sync, so that th
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_egress_fifo.read_cut"]
+to = ["u_egress_fifo.u_to_core.first[7]"]
+reason = "the read end's cut flag, set at the first host_clk edge of a host reset when the fabric holds part of a record and held until the write end has counted it and runs again"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_egress_fifo.write_gray", "u_egress_fifo.write_pointer[3]"]
 to = ["u_egress_fifo.u_to_host.first[0]", "u_egress_fifo.u_to_host.first[1]", "u_egress_fifo.u_to_host.first[2]", "u_egress_fifo.u_to_host.first[3]"]
 reason = "Gray-coded write pointer of the egress FIFO. Its top bit equals the binary pointer's, so synthesis keeps write_pointer[3] for both."
