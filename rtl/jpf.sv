@@ -460,6 +460,11 @@ module jpf
   logic         status_issue;
   logic         pack_active;
   logic [10:0]  pack_chunk;
+  logic         pack_rewind;
+  logic [8:0]   appended_total;
+  logic [8:0]   accepted_total;
+  logic         pack_holding;
+  logic         hold_tight;
   logic         read_valid;
   logic [7:0]   read_row;
   logic         read_half;
@@ -484,8 +489,14 @@ module jpf
     .committed          (committed),
     .consume            (consume),
     .status_issue       (status_issue),
+    .status_confirm     (status_pop),
     .pack_active        (pack_active),
     .pack_chunk         (pack_chunk),
+    .rewind             (pack_rewind),
+    .appended_total     (appended_total),
+    .accepted_total     (accepted_total),
+    .pack_holding       (pack_holding),
+    .hold_tight         (hold_tight),
     .read_valid         (read_valid),
     .read_row           (read_row),
     .read_half          (read_half),
@@ -519,6 +530,11 @@ module jpf
     .status_issue       (status_issue),
     .active             (pack_active),
     .active_chunk       (pack_chunk),
+    .rewind             (pack_rewind),
+    .appended_total     (appended_total),
+    .accepted_total     (accepted_total),
+    .holding            (pack_holding),
+    .hold_tight         (hold_tight),
     .read_valid         (read_valid),
     .read_row           (read_row),
     .read_half          (read_half),

@@ -7,6 +7,9 @@
 // lines them up and the append stage adds them to the partly filled beat and
 // writes full beats to the egress FIFO. The scheduler reserves FIFO room for
 // every beat that it starts, so the stages after it never stall.
+// After a host reset the record buffer rewinds its descriptor queue to the
+// first passing record that the egress FIFO had taken no byte of, and the
+// window fills again from there.
 module jpf_pack
   import jpf_pkg::*;
 (
@@ -27,6 +30,11 @@ module jpf_pack
   output logic          status_issue,
   output logic          active,
   output logic [10:0]   active_chunk,
+  output logic          rewind,
+  output logic [8:0]    appended_total,
+  output logic [8:0]    accepted_total,
+  output logic          holding,
+  input  logic          hold_tight,
 
   output logic          read_valid,
   output logic [7:0]    read_row,
@@ -88,6 +96,8 @@ module jpf_pack
   (* keep *) always_ff @(posedge clock) begin
     host_cleared_fetch <= host_clearing;
   end
+
+  assign rewind = host_cleared_fetch;
 
   // A chunk is in the buffer unless it is the one being written or the next.
   function automatic logic chunk_written(input logic [10:0] chunk, input logic [10:0] written);
@@ -228,30 +238,26 @@ module jpf_pack
   logic       go_ready;
   logic       flush_ready;
   logic       status_ready;
-  logic       retry_ready;
   logic [1:0] taken_ready;
   logic       advance;
   logic       go;
   logic       flush_now;
   logic       status_now;
-  logic       status_retry;
-  logic [1:0] status_owed;
   logic [1:0] taken;
+  logic       status_busy;
 
   assign open_ready = !host_cleared && write_ready;
-  assign retry_ready = open_ready && status_owed != 2'd0;
-  assign idle_ready = open_ready && status_owed == 2'd0 && count == 3'd0;
-  assign go_ready = open_ready && status_owed == 2'd0 && count != 3'd0 && first_valid && (have_data || read_allowed);
+  assign idle_ready = open_ready && count == 3'd0;
+  assign go_ready = open_ready && count != 3'd0 && first_valid && (have_data || read_allowed);
   assign quiet = !descriptor_waiting && !record_open;
-  assign flush_ready = idle_ready && fill_ahead != 5'd0 && (status_first || quiet);
-  assign status_ready = idle_ready && fill_ahead == 5'd0 && status_first;
+  assign flush_ready = idle_ready && fill_ahead != 5'd0 && (status_first || quiet || hold_tight);
+  assign status_ready = idle_ready && fill_ahead == 5'd0 && status_first && !status_busy;
 
-  assign taken_ready = host_cleared ? 2'(started) : 2'(first_ends) + 2'(second_usable && second_ends);
+  assign taken_ready = 2'(first_ends) + 2'(second_usable && second_ends);
   assign go = go_ready && room;
   assign flush_now = flush_ready && room;
   assign status_now = status_ready && room;
-  assign status_retry = retry_ready && room;
-  assign advance = go || host_cleared;
+  assign advance = go;
   assign taken = advance ? taken_ready : 2'd0;
 
   logic   issue_read;
@@ -259,24 +265,19 @@ module jpf_pack
   token_t token_read;
   token_t token_return;
   token_t token_extract;
-  logic   status_pop_missed;
 
   assign issue_read = go && !have_data;
   assign status_issue = status_now;
 
   // The byte fields need to be zero only in flush and status tokens, which
-  // come from an empty window or a retry. Gating them with that condition
-  // rather than with go keeps them off the scheduler's long path.
-  logic pieces_possible;
-
-  assign pieces_possible = count != 3'd0 && status_owed == 2'd0;
-
+  // come from an empty window. Gating them with that condition rather than
+  // with go keeps them off the scheduler's long path.
   always_comb begin
     token = '0;
-    token.valid = go || flush_now || status_now || status_retry;
-    token.status = status_now || status_retry;
+    token.valid = go || flush_now || status_now;
+    token.status = status_now;
     token.flush = flush_now;
-    if (pieces_possible) begin
+    if (count != 3'd0) begin
       token.first_offset = offset;
       token.first_length = first_length;
       token.first_ends = first_ends;
@@ -327,7 +328,7 @@ module jpf_pack
   end
 
   always_ff @(posedge clock) begin
-    if (reset) begin
+    if (reset || host_cleared) begin
       count <= 3'd0;
       started <= 1'b0;
     end else begin
@@ -347,10 +348,7 @@ module jpf_pack
   logic [15:0] remaining_idle;
 
   always_comb begin
-    if (host_cleared) begin
-      cursor_advanced = taken_ready != 2'd0 || count == 3'd0 ? records_advanced[0].start : cursor;
-      remaining_advanced = taken_ready != 2'd0 || count == 3'd0 ? records_advanced[0].length : remaining;
-    end else if (!first_ends) begin
+    if (!first_ends) begin
       cursor_advanced = offset[5] ? {pair + 10'd1, 6'd0} : {pair, 1'b1, offset[4:0]};
       remaining_advanced = remaining - 16'(pair_room);
     end else if (second_usable && !second_ends) begin
@@ -380,10 +378,23 @@ module jpf_pack
   assign active = count != 3'd0;
   assign active_chunk = cursor[15:5];
 
+  // Passing records appended to the window, counted modulo 512. A host reset
+  // rewinds the descriptor queue to the first record that the egress FIFO had
+  // taken no byte of, so the count restarts there.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      appended_total <= 9'd0;
+    end else if (host_cleared) begin
+      appended_total <= accepted_total;
+    end else begin
+      appended_total <= appended_total + 9'(appended_count);
+    end
+  end
+
   // Scheduler registers
   logic       beat_started;
 
-  assign beat_started = (go && beat_follows) || flush_now || status_now || status_retry;
+  assign beat_started = (go && beat_follows) || flush_now || status_now;
 
   always_ff @(posedge clock) begin
     if (reset || host_cleared) begin
@@ -415,26 +426,6 @@ module jpf_pack
     if (issue_read) begin
       read_row <= pair[8:1];
       read_half <= pair[0];
-    end
-  end
-
-  // A status beat that a host reset catches on its way to the egress FIFO is
-  // sent again before anything else, because a status request must always be
-  // answered. Its snapshot is popped only when the FIFO takes the beat.
-  logic [1:0] status_lost;
-
-  always_comb begin
-    status_lost = 2'(status_pop_missed);
-    if (host_cleared) begin
-      status_lost = status_lost + 2'(token_read.status) + 2'(token_return.status) + 2'(token_extract.status);
-    end
-  end
-
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      status_owed <= 2'd0;
-    end else begin
-      status_owed <= status_owed + status_lost - 2'(status_retry);
     end
   end
 
@@ -701,8 +692,76 @@ module jpf_pack
     end
   end
 
-  assign status_pop = piece_valid && piece_status && write_ready;
-  assign status_pop_missed = piece_valid && piece_status && !write_ready;
+  // Passing records that the egress FIFO has taken a byte of, and status
+  // beats. Each record beat adds the records that start in it, and the count
+  // takes them four cycles late. A status beat's snapshot is popped four
+  // cycles after the FIFO takes it, and until then no other status beat is
+  // sent. When the write end stops, the last four beats are dropped from the
+  // count and a status beat among them is not popped, since the FIFO may have
+  // taken them after the host reset began. The reset reaches the write end
+  // through two synchronizer flops, and the fourth cycle covers a first flop
+  // that resolves a cycle late.
+  localparam int CONFIRM_DELAY = 4;
+
+  logic [4:0] beat_starts;
+  logic [4:0] starts_unconfirmed [CONFIRM_DELAY];
+  logic [CONFIRM_DELAY-1:0] status_unconfirmed;
+  logic       accepted_inside;
+  logic       beat_inside;
+  logic       record_accepted;
+  logic       status_accepted;
+
+  assign record_accepted = bytes_out && write_ready;
+  assign status_accepted = piece_valid && piece_status && write_ready;
+  assign beat_inside = full_beat && !window_end[31];
+  assign beat_starts = 5'(partial_ends) + 5'(first_in_beat) + 5'(second_in_beat) + 5'(beat_inside)
+                     - 5'(accepted_inside);
+
+  always_ff @(posedge clock) begin
+    if (reset || host_cleared) begin
+      accepted_inside <= 1'b0;
+    end else if (record_accepted) begin
+      accepted_inside <= beat_inside;
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset || !write_ready) begin
+      for (int i = 0; i < CONFIRM_DELAY; i++) begin
+        starts_unconfirmed[i] <= 5'd0;
+      end
+      status_unconfirmed <= '0;
+    end else begin
+      starts_unconfirmed[0] <= record_accepted ? beat_starts : 5'd0;
+      for (int i = 1; i < CONFIRM_DELAY; i++) begin
+        starts_unconfirmed[i] <= starts_unconfirmed[i-1];
+      end
+      status_unconfirmed <= {status_unconfirmed[CONFIRM_DELAY-2:0], status_accepted};
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      accepted_total <= 9'd0;
+    end else if (write_ready) begin
+      accepted_total <= accepted_total + 9'(starts_unconfirmed[CONFIRM_DELAY-1]);
+    end
+  end
+
+  assign status_busy = token_read.status || token_return.status || token_extract.status
+                    || (piece_valid && piece_status) || status_unconfirmed != '0;
+
+  // The record buffer holds the chunks from the rewind position while a
+  // record before the window, or the window's first record, has no byte in
+  // the egress FIFO. It is worked out from this cycle's registers, because a
+  // second piece can carry the cursor past the start of a record in the
+  // cycle that the record becomes the first.
+  logic [8:0] window_lead;
+
+  assign window_lead = appended_total - 9'(count) - accepted_total;
+  assign holding = count != 3'd0 ? !window_lead[8] : window_lead != 9'd0;
+
+  assign status_pop = status_unconfirmed[CONFIRM_DELAY-1] && write_ready;
 
   // Checks
   always_ff @(posedge clock) begin

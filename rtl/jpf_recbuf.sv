@@ -33,8 +33,14 @@ module jpf_recbuf
   output logic [10:0]   committed,
   input  logic [1:0]    consume,
   input  logic          status_issue,
+  input  logic          status_confirm,
   input  logic          pack_active,
   input  logic [10:0]   pack_chunk,
+  input  logic          rewind,
+  input  logic [8:0]    appended_total,
+  input  logic [8:0]    accepted_total,
+  input  logic          pack_holding,
+  output logic          hold_tight,
 
   input  logic          read_valid,
   input  logic [7:0]    read_row,
@@ -165,6 +171,16 @@ module jpf_recbuf
   position_t waiting;
   position_t judged;
   position_t unread;
+  position_t kept_entries;
+
+  // Resume point and its candidate, kept below
+  position_t   candidate;
+  logic [8:0]  candidate_ordinal;
+  logic [10:0] candidate_chunk;
+  position_t   resume;
+  logic [8:0]  resume_ordinal;
+  logic [10:0] resume_chunk;
+  logic [10:0] reached;
 
   // The tail's four possible next values are ready before the group's count
   // of record ends, which arrives late, picks one.
@@ -181,12 +197,13 @@ module jpf_recbuf
       verdict_pointer <= '0;
     end else begin
       tail <= tail_ahead[new_count];
-      head <= head + position_t'(consume);
+      head <= rewind ? resume : head + position_t'(consume);
       verdict_pointer <= verdict_pointer + position_t'(verdict_count);
     end
   end
 
   assign waiting = tail - head;
+  assign kept_entries = tail - resume;
   assign judged = verdict_pointer - head;
   assign unread = verdict_pointer - fetch;
   assign descriptor_waiting = waiting != '0;
@@ -208,7 +225,7 @@ module jpf_recbuf
     if (reset) begin
       descriptors_low <= 1'b0;
     end else begin
-      descriptors_low <= waiting > position_t'(HOLD_THRESHOLD);
+      descriptors_low <= kept_entries > position_t'(HOLD_THRESHOLD);
     end
   end
 
@@ -364,10 +381,21 @@ module jpf_recbuf
     end
   end
 
+  // A rewind reloads each bank's read entry from the resume position. The odd
+  // bank reads at resume / 2 and the even bank at (resume + 1) / 2.
+  position_t resume_second;
+  index_t    resume_index [2];
+
+  assign resume_second = resume + position_t'(1);
+  assign resume_index[0] = resume_second[INDEX_BITS:1];
+  assign resume_index[1] = resume[INDEX_BITS:1];
+
   for (genvar b = 0; b < 2; b++) begin : fetch_bank
     always_ff @(posedge clock) begin
       if (reset) begin
         fetch_select[b] <= BANK_ENTRIES'(1);
+      end else if (rewind) begin
+        fetch_select[b] <= BANK_ENTRIES'(1) << resume_index[b];
       end else if (bank_advance[b]) begin
         fetch_select[b] <= {fetch_select[b][BANK_ENTRIES-2:0], fetch_select[b][BANK_ENTRIES-1]};
       end
@@ -437,6 +465,10 @@ module jpf_recbuf
       fetch <= '0;
       read_count <= 2'd0;
       prefetched <= 2'd0;
+    end else if (rewind) begin
+      fetch <= resume;
+      read_count <= 2'd0;
+      prefetched <= 2'd0;
     end else begin
       fetch <= plan.fetch;
       read_count <= plan.read_count;
@@ -475,21 +507,91 @@ module jpf_recbuf
   assign head_ready[0] = prefetched != 2'd0;
   assign head_ready[1] = prefetched == 2'd2;
 
+  // After a rewind the passing records that the egress FIFO had taken a byte
+  // of come again, and they are handed to jpf_pack as failing records.
+  position_t  skip_left;
+  logic [1:0] skip;
+  logic [1:0] skipped;
+
+  assign skip[0] = skip_left != '0;
+  assign skip[1] = prefetch_match[0] != 8'd0 ? skip_left > position_t'(1) : skip_left != '0;
+  assign skipped[0] = consume != 2'd0 && prefetch_match[0] != 8'd0 && skip[0];
+  assign skipped[1] = consume == 2'd2 && prefetch_match[1] != 8'd0 && skip[1];
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      skip_left <= '0;
+    end else if (rewind) begin
+      skip_left <= position_t'(accepted_total - resume_ordinal);
+    end else begin
+      skip_left <= skip_left - position_t'(skipped[0]) - position_t'(skipped[1]);
+    end
+  end
+
   for (genvar k = 0; k < 2; k++) begin : head_entry
     assign head_start[k] = prefetch_span[k][31:16];
     assign head_end[k] = prefetch_span[k][15:0];
-    assign head_match[k] = prefetch_match[k];
+    assign head_match[k] = skip[k] ? 8'd0 : prefetch_match[k];
   end
 
-  // Status positions among the verdicts, at most two outstanding
+  // Resume point: the queue position that a host reset rewinds to, the
+  // count of passing records before it, and the oldest chunk that a record
+  // from there on can touch. A candidate taken from the head moves up to be
+  // the resume point once the egress FIFO has taken a byte of every passing
+  // record before it, and a new candidate is taken at once. Neither moves
+  // while records are skipped, since head and appended_total then disagree,
+  // nor while a status beat is on its way, so that a rewind never passes it.
+  logic [8:0]  candidate_lead;
+
+  assign candidate_lead = accepted_total - candidate_ordinal;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      candidate <= '0;
+      candidate_ordinal <= '0;
+      candidate_chunk <= '0;
+      resume <= '0;
+      resume_ordinal <= '0;
+      resume_chunk <= '0;
+    end else if (!rewind && !sent_valid && skip_left == '0 && !candidate_lead[8]) begin
+      candidate <= head;
+      candidate_ordinal <= appended_total;
+      candidate_chunk <= reached;
+      resume <= candidate;
+      resume_ordinal <= candidate_ordinal;
+      resume_chunk <= candidate_chunk;
+    end
+  end
+
+  // Status positions among the verdicts, at most two outstanding. The one
+  // sent last stays until the egress FIFO has taken its beat, and a rewind
+  // puts it back at the front, so that its beat is sent again in its place.
+  // With it, at most two are outstanding too.
   logic [1:0] status_count;
   position_t  status_position [2];
+  logic       sent_valid;
+  position_t  sent_position;
+  logic       restore;
+
+  assign restore = rewind && sent_valid;
 
   always_ff @(posedge clock) begin
     if (reset) begin
       status_count <= 2'd0;
+      sent_valid <= 1'b0;
     end else begin
-      status_count <= status_count + status_push - 2'(status_issue);
+      status_count <= status_count + status_push - 2'(status_issue) + 2'(restore);
+      if (status_issue) begin
+        sent_valid <= 1'b1;
+      end else if (status_confirm || rewind) begin
+        sent_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (status_issue) begin
+      sent_position <= status_position[0];
     end
   end
 
@@ -497,7 +599,10 @@ module jpf_recbuf
     if (status_issue) begin
       status_position[0] <= status_position[1];
     end
-    if (status_push == 2'd2) begin
+    if (restore) begin
+      status_position[0] <= sent_position;
+      status_position[1] <= status_push != 2'd0 ? status_push_position[0] : status_position[0];
+    end else if (status_push == 2'd2) begin
       status_position[0] <= status_push_position[0];
       status_position[1] <= status_push_position[1];
     end else if (status_push == 2'd1) begin
@@ -546,7 +651,7 @@ module jpf_recbuf
   assign second_issued = pending_issued && at_issued[consume + 2'd1];
 
   always_ff @(posedge clock) begin
-    if (reset) begin
+    if (reset || rewind) begin
       status_first <= 1'b0;
       status_second <= 1'b0;
     end else begin
@@ -561,24 +666,31 @@ module jpf_recbuf
   // read multiplexers out of its path.
   logic [10:0] oldest;
   logic [10:0] oldest_next;
+  logic [10:0] bound;
+  logic [10:0] bound_used;
   logic [10:0] used;
   logic [10:0] chunk_room;
   position_t   queue_room;
 
   always_comb begin
     if (pack_active) begin
-      oldest_next = pack_chunk;
+      reached = pack_chunk;
     end else if (prefetched != 2'd0) begin
-      oldest_next = prefetch_span[0][31:21];
+      reached = prefetch_span[0][31:21];
     end else if (read_count != 2'd0) begin
-      oldest_next = read_span[0][31:21];
+      reached = read_span[0][31:21];
     end else if (descriptor_waiting) begin
-      oldest_next = oldest;
+      reached = oldest;
     end else if (record_open) begin
-      oldest_next = open_start[15:5];
+      reached = open_start[15:5];
     end else begin
-      oldest_next = received;
+      reached = received;
     end
+    // Both lie within 1,024 chunks behind received, so the later one is
+    // the one nearer to it.
+    bound = pack_holding ? resume_chunk : reached;
+    bound_used = received - bound;
+    oldest_next = bound_used < used ? bound : oldest;
   end
 
   always_ff @(posedge clock) begin
@@ -596,12 +708,14 @@ module jpf_recbuf
     // a chunk of up to four events. A denser chunk can end up to 16 records,
     // so a run of them while the host holds back its credits can still fill
     // the queue, which the checks below catch.
-    if (waiting > position_t'(QUEUE - QUEUE_MARGIN)) begin
+    if (kept_entries > position_t'(QUEUE - QUEUE_MARGIN)) begin
       queue_room = '0;
     end else begin
-      queue_room = (position_t'(QUEUE - QUEUE_MARGIN) - waiting) >> 1;
+      queue_room = (position_t'(QUEUE - QUEUE_MARGIN) - kept_entries) >> 1;
     end
   end
+
+  assign hold_tight = descriptors_low || buffer_free[10:5] == 6'd0;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -692,7 +806,8 @@ module jpf_recbuf
         assert (!((stage_fresh[c] || stage_retry[c]) && 2'(2'(c) - committed[1:0]) > 2'd1));
       end
       assert (!(chunk_arrives && group.chunk_index != received[9:0]));
-      assert (waiting <= position_t'(QUEUE));
+      assert (kept_entries <= position_t'(QUEUE));
+      assert (waiting <= kept_entries);
       assert (!(group.valid && ends_in_group > ENDS_PER_GROUP));
       assert (used <= 11'd1024);
       assert (judged <= waiting);
@@ -702,6 +817,8 @@ module jpf_recbuf
       assert (fetch_select[0][fetch[0] ? fetch_second[INDEX_BITS:1] : fetch[INDEX_BITS:1]]);
       assert (!(consume > 2'(head_ready[0]) + 2'(head_ready[1])));
       assert (!(status_count == 2'd2 && status_push != 2'd0 && !status_issue));
+      assert (!(restore && 2'(status_count) + 2'(status_push) > 2'd1));
+      assert (!(status_issue && (sent_valid || status_confirm)));
     end
   end
 
