@@ -462,7 +462,7 @@ module jpf
   logic [10:0]  pack_chunk;
   logic         pack_rewind;
   logic [8:0]   appended_total;
-  logic [8:0]   accepted_total;
+  logic [8:0]   taken_total;
   logic         pack_holding;
   logic         hold_tight;
   logic         read_valid;
@@ -494,7 +494,7 @@ module jpf
     .pack_chunk         (pack_chunk),
     .rewind             (pack_rewind),
     .appended_total     (appended_total),
-    .accepted_total     (accepted_total),
+    .taken_total        (taken_total),
     .pack_holding       (pack_holding),
     .hold_tight         (hold_tight),
     .read_valid         (read_valid),
@@ -509,6 +509,9 @@ module jpf
   logic [5:0]   write_count;
   logic [31:0]  write_end;
   logic [127:0] write_match;
+  logic [4:0]   write_starts;
+  logic [4:0]   taken_starts;
+  logic         taken_status;
   logic         write_ready;
   logic [3:0]   write_free;
   logic         host_clearing;
@@ -532,7 +535,7 @@ module jpf
     .active_chunk       (pack_chunk),
     .rewind             (pack_rewind),
     .appended_total     (appended_total),
-    .accepted_total     (accepted_total),
+    .taken_total        (taken_total),
     .holding            (pack_holding),
     .hold_tight         (hold_tight),
     .read_valid         (read_valid),
@@ -548,9 +551,12 @@ module jpf
     .write_count        (write_count),
     .write_end          (write_end),
     .write_match        (write_match),
+    .write_starts       (write_starts),
     .write_ready        (write_ready),
     .write_free         (write_free),
-    .host_clearing      (host_clearing)
+    .host_clearing      (host_clearing),
+    .taken_starts       (taken_starts),
+    .taken_status       (taken_status)
   );
 
   // Crossing to the host clock
@@ -576,10 +582,13 @@ module jpf
     .write_count        (write_count),
     .write_end          (write_end),
     .write_match        (write_match),
+    .write_starts       (write_starts),
     .write_ready        (write_ready),
     .write_free         (write_free),
     .host_clearing      (host_clearing),
     .host_cut_increment (host_cut_increment),
+    .taken_starts       (taken_starts),
+    .taken_status       (taken_status),
     .read_enable        (fifo_read),
     .read_valid         (fifo_valid),
     .read_kind          (fifo_kind),

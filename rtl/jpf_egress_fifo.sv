@@ -6,7 +6,12 @@
 // cleared, and the read end resumes once it sees the write end running.
 // The read end also tells the write end whether a host reset cut a record
 // that the fabric holds part of, and the write end counts it in host_cut.
-module jpf_egress_fifo (
+// It passes back as well how many beats the fabric has taken, and for each
+// of them the write end reports the records that start in the beat and
+// whether it is a status beat.
+module jpf_egress_fifo
+  import jpf_pkg::*;
+(
   input  logic         clock,
   input  logic         reset,
   input  logic         host_clock,
@@ -19,10 +24,13 @@ module jpf_egress_fifo (
   input  logic [5:0]   write_count,
   input  logic [31:0]  write_end,
   input  logic [127:0] write_match,
+  input  logic [4:0]   write_starts,
   output logic         write_ready,
   output logic [3:0]   write_free,
   output logic         host_clearing,
   output logic         host_cut_increment,
+  output logic [4:0]   taken_starts,
+  output logic         taken_status,
 
   input  logic         read_enable,
   output logic         read_valid,
@@ -37,6 +45,7 @@ module jpf_egress_fifo (
 
   localparam int DEPTH = 8;
   localparam int BEAT_BITS = 424;
+  localparam int TALLY_BITS = 6;
 
   // The write end waits this many core cycles in its stop state before it
   // trusts the read end's flags, so that flags left over from a handshake
@@ -49,10 +58,19 @@ module jpf_egress_fifo (
   beat_t write_beat;
   beat_t read_beat;
 
+  logic [TALLY_BITS-1:0] tallies [DEPTH];
+  logic [TALLY_BITS-1:0] write_tally;
+
   logic [3:0] write_pointer;
   logic [3:0] write_gray;
   logic [3:0] read_pointer;
   logic [3:0] read_gray;
+  logic [3:0] taken_gray;
+  logic [3:0] taken_gray_seen;
+  logic [3:0] taken_pointer_seen;
+  logic [3:0] tallied;
+  logic       read_stopped_held;
+  logic       tally_step;
 
   logic                 write_stopped;
   logic                 write_cleared;
@@ -92,10 +110,10 @@ module jpf_egress_fifo (
   endfunction
 
   // Crossings
-  jpf_sync #(.WIDTH(8)) u_to_core (
+  jpf_sync #(.WIDTH(12)) u_to_core (
     .clock    (clock),
-    .data_in  ({read_cut, host_reset, read_stopped, read_cleared_flag, read_gray}),
-    .data_out ({read_cut_seen, host_reset_seen, read_stopped_seen, read_cleared_seen, read_gray_seen})
+    .data_in  ({taken_gray, read_cut, host_reset, read_stopped, read_cleared_flag, read_gray}),
+    .data_out ({taken_gray_seen, read_cut_seen, host_reset_seen, read_stopped_seen, read_cleared_seen, read_gray_seen})
   );
 
   jpf_sync #(.WIDTH(6)) u_to_host (
@@ -106,6 +124,7 @@ module jpf_egress_fifo (
 
   assign read_pointer_seen = gray_to_binary(read_gray_seen);
   assign write_pointer_seen = gray_to_binary(write_gray_seen);
+  assign taken_pointer_seen = gray_to_binary(taken_gray_seen);
 
   // Write end handshake
   assign write_clear = write_stopped && write_age[STOP_WAIT-1] && read_stopped_seen;
@@ -181,8 +200,9 @@ module jpf_egress_fifo (
 
   assign write_free = write_stopped ? 4'd0 : write_space + read_pointer_seen;
 
-  // Entries
+  // Entries, each with its tally for the write end
   assign write_beat = {write_kind, write_data, write_count, write_end, write_match};
+  assign write_tally = {write_kind == OUT_STATUS, write_starts};
 
   for (genvar i = 0; i < DEPTH; i++) begin : entry
     logic gated_clock;
@@ -194,13 +214,33 @@ module jpf_egress_fifo (
       .gated_clock (gated_clock)
     );
 
-    beat_t beat;
+    beat_t                 beat;
+    logic [TALLY_BITS-1:0] tally;
 
     always_ff @(posedge gated_clock) begin
       beat <= write_beat;
+      tally <= write_tally;
     end
 
     assign entries[i] = beat;
+    assign tallies[i] = tally;
+  end
+
+  // Tallies of the beats taken, one beat a cycle. The taken pointer seen is
+  // final by the time the read end is seen stopped, and it is cleared only
+  // later, so the count goes on for one cycle after the stop is seen and
+  // then waits until the read end runs again.
+  assign tally_step = tallied != taken_pointer_seen && !read_stopped_held;
+  assign taken_starts = tally_step ? tallies[tallied[2:0]][4:0] : 5'd0;
+  assign taken_status = tally_step && tallies[tallied[2:0]][5];
+
+  always_ff @(posedge clock) begin
+    read_stopped_held <= read_stopped_seen;
+    if (write_clear) begin
+      tallied <= 4'd0;
+    end else if (tally_step) begin
+      tallied <= tallied + 4'd1;
+    end
   end
 
   // Read end handshake
@@ -236,6 +276,17 @@ module jpf_egress_fifo (
     end
   end
 
+  // Taken pointer: the beats that the fabric has taken. A beat read at one
+  // edge is in the output registers until the next, and the fabric takes it
+  // there unless a host reset has begun.
+  always_ff @(posedge host_clock) begin
+    if (read_clear) begin
+      taken_gray <= 4'd0;
+    end else if (!host_reset) begin
+      taken_gray <= read_gray;
+    end
+  end
+
   // Read pointer
   assign read_valid = !read_stopped && (write_pointer_seen != read_pointer);
   assign read_accept = read_enable && read_valid;
@@ -258,6 +309,7 @@ module jpf_egress_fifo (
   always_ff @(posedge clock) begin
     if (!reset) begin
       assert (!(write_accept && write_free == 4'd0));
+      assert (4'(taken_pointer_seen - tallied) <= 4'd1 || read_stopped_held);
     end
   end
 

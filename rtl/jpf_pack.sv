@@ -8,8 +8,8 @@
 // writes full beats to the egress FIFO. The scheduler reserves FIFO room for
 // every beat that it starts, so the stages after it never stall.
 // After a host reset the record buffer rewinds its descriptor queue to the
-// first passing record that the egress FIFO had taken no byte of, and the
-// window fills again from there.
+// first passing record that the fabric had taken no byte of, and the window
+// fills again from there.
 module jpf_pack
   import jpf_pkg::*;
 (
@@ -32,7 +32,7 @@ module jpf_pack
   output logic [10:0]   active_chunk,
   output logic          rewind,
   output logic [8:0]    appended_total,
-  output logic [8:0]    accepted_total,
+  output logic [8:0]    taken_total,
   output logic          holding,
   input  logic          hold_tight,
 
@@ -51,9 +51,12 @@ module jpf_pack
   output logic [5:0]    write_count,
   output logic [31:0]   write_end,
   output logic [127:0]  write_match,
+  output logic [4:0]    write_starts,
   input  logic          write_ready,
   input  logic [3:0]    write_free,
-  input  logic          host_clearing
+  input  logic          host_clearing,
+  input  logic [4:0]    taken_starts,
+  input  logic          taken_status
 );
 
   typedef struct packed {
@@ -379,13 +382,13 @@ module jpf_pack
   assign active_chunk = cursor[15:5];
 
   // Passing records appended to the window, counted modulo 512. A host reset
-  // rewinds the descriptor queue to the first record that the egress FIFO had
+  // rewinds the descriptor queue to the first record that the fabric had
   // taken no byte of, so the count restarts there.
   always_ff @(posedge clock) begin
     if (reset) begin
       appended_total <= 9'd0;
     end else if (host_cleared) begin
-      appended_total <= accepted_total;
+      appended_total <= taken_total;
     end else begin
       appended_total <= appended_total + 9'(appended_count);
     end
@@ -692,76 +695,58 @@ module jpf_pack
     end
   end
 
-  // Passing records that the egress FIFO has taken a byte of, and status
-  // beats. Each record beat adds the records that start in it, and the count
-  // takes them four cycles late. A status beat's snapshot is popped four
-  // cycles after the FIFO takes it, and until then no other status beat is
-  // sent. When the write end stops, the last four beats are dropped from the
-  // count and a status beat among them is not popped, since the FIFO may have
-  // taken them after the host reset began. The reset reaches the write end
-  // through two synchronizer flops, and the fourth cycle covers a first flop
-  // that resolves a cycle late.
-  localparam int CONFIRM_DELAY = 4;
-
-  logic [4:0] beat_starts;
-  logic [4:0] starts_unconfirmed [CONFIRM_DELAY];
-  logic [CONFIRM_DELAY-1:0] status_unconfirmed;
+  // Passing records that the fabric has taken a byte of. Each record beat
+  // carries the count of records that start in it through the egress FIFO,
+  // which returns the counts of the beats that the fabric takes. A status
+  // beat's snapshot is popped once the fabric takes the beat, and until then
+  // no other status beat is sent.
   logic       accepted_inside;
   logic       beat_inside;
-  logic       record_accepted;
-  logic       status_accepted;
+  logic       status_waiting;
 
-  assign record_accepted = bytes_out && write_ready;
-  assign status_accepted = piece_valid && piece_status && write_ready;
   assign beat_inside = full_beat && !window_end[31];
-  assign beat_starts = 5'(partial_ends) + 5'(first_in_beat) + 5'(second_in_beat) + 5'(beat_inside)
-                     - 5'(accepted_inside);
+  assign write_starts = bytes_out ? 5'(partial_ends) + 5'(first_in_beat) + 5'(second_in_beat)
+                                    + 5'(beat_inside) - 5'(accepted_inside)
+                                  : 5'd0;
 
   always_ff @(posedge clock) begin
     if (reset || host_cleared) begin
       accepted_inside <= 1'b0;
-    end else if (record_accepted) begin
-      accepted_inside <= beat_inside;
-    end
-  end
-
-  always_ff @(posedge clock) begin
-    if (reset || !write_ready) begin
-      for (int i = 0; i < CONFIRM_DELAY; i++) begin
-        starts_unconfirmed[i] <= 5'd0;
-      end
-      status_unconfirmed <= '0;
+      status_waiting <= 1'b0;
     end else begin
-      starts_unconfirmed[0] <= record_accepted ? beat_starts : 5'd0;
-      for (int i = 1; i < CONFIRM_DELAY; i++) begin
-        starts_unconfirmed[i] <= starts_unconfirmed[i-1];
+      if (bytes_out && write_ready) begin
+        accepted_inside <= beat_inside;
       end
-      status_unconfirmed <= {status_unconfirmed[CONFIRM_DELAY-2:0], status_accepted};
+      if (piece_valid && piece_status && write_ready) begin
+        status_waiting <= 1'b1;
+      end else if (taken_status) begin
+        status_waiting <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      accepted_total <= 9'd0;
-    end else if (write_ready) begin
-      accepted_total <= accepted_total + 9'(starts_unconfirmed[CONFIRM_DELAY-1]);
+      taken_total <= 9'd0;
+    end else begin
+      taken_total <= taken_total + 9'(taken_starts);
     end
   end
 
   assign status_busy = token_read.status || token_return.status || token_extract.status
-                    || (piece_valid && piece_status) || status_unconfirmed != '0;
+                    || (piece_valid && piece_status) || status_waiting;
 
   // The record buffer holds the chunks from the rewind position while a
-  // record before the window, or the window's first record, has no byte in
-  // the egress FIFO. It is worked out from this cycle's registers, because a
+  // record before the window, or the window's first record, has no byte at
+  // the fabric. It is worked out from this cycle's registers, because a
   // second piece can carry the cursor past the start of a record in the
   // cycle that the record becomes the first.
   logic [8:0] window_lead;
 
-  assign window_lead = appended_total - 9'(count) - accepted_total;
+  assign window_lead = appended_total - 9'(count) - taken_total;
   assign holding = count != 3'd0 ? !window_lead[8] : window_lead != 9'd0;
 
-  assign status_pop = status_unconfirmed[CONFIRM_DELAY-1] && write_ready;
+  assign status_pop = taken_status;
 
   // Checks
   always_ff @(posedge clock) begin

@@ -5,7 +5,9 @@
 // registers and then into the two head registers. Chunks are freed up to the
 // oldest one still needed, the free count also stands for the room left in
 // the descriptor queue, and descriptors_low holds the event stage when the
-// queue is nearly full.
+// queue is nearly full. After a host reset the queue rewinds to a resume
+// point that lies at or before the first passing record of which the fabric
+// has no byte, and the chunks and entries from there on are kept.
 // Columns 0 and 1 form pair A and columns 2 and 3 pair B. jpf_pack reads an
 // aligned pair each cycle and never the same pair twice running. A chunk is
 // written from a stage beside its banks a cycle after it arrives, or two when
@@ -38,7 +40,7 @@ module jpf_recbuf
   input  logic [10:0]   pack_chunk,
   input  logic          rewind,
   input  logic [8:0]    appended_total,
-  input  logic [8:0]    accepted_total,
+  input  logic [8:0]    taken_total,
   input  logic          pack_holding,
   output logic          hold_tight,
 
@@ -173,7 +175,8 @@ module jpf_recbuf
   position_t unread;
   position_t kept_entries;
 
-  // Resume point and its candidate, kept below
+  // Resume point and its candidate, and the status sent last, kept below
+  logic        sent_valid;
   position_t   candidate;
   logic [8:0]  candidate_ordinal;
   logic [10:0] candidate_chunk;
@@ -382,7 +385,8 @@ module jpf_recbuf
   end
 
   // A rewind reloads each bank's read entry from the resume position. The odd
-  // bank reads at resume / 2 and the even bank at (resume + 1) / 2.
+  // bank reads at resume / 2 and the even bank at (resume + 1) / 2. The
+  // entry is decoded in two parts, eight entries and sixteen groups of them.
   position_t resume_second;
   index_t    resume_index [2];
 
@@ -391,11 +395,27 @@ module jpf_recbuf
   assign resume_index[1] = resume[INDEX_BITS:1];
 
   for (genvar b = 0; b < 2; b++) begin : fetch_bank
+    logic [7:0]              resume_low;
+    logic [15:0]             resume_high;
+    logic [BANK_ENTRIES-1:0] resume_select;
+
+    for (genvar j = 0; j < 8; j++) begin : low
+      assign resume_low[j] = resume_index[b][2:0] == 3'(j);
+    end
+
+    for (genvar j = 0; j < 16; j++) begin : high
+      assign resume_high[j] = resume_index[b][6:3] == 4'(j);
+    end
+
+    for (genvar j = 0; j < BANK_ENTRIES; j++) begin : entry
+      assign resume_select[j] = resume_high[j / 8] && resume_low[j % 8];
+    end
+
     always_ff @(posedge clock) begin
       if (reset) begin
         fetch_select[b] <= BANK_ENTRIES'(1);
       end else if (rewind) begin
-        fetch_select[b] <= BANK_ENTRIES'(1) << resume_index[b];
+        fetch_select[b] <= resume_select;
       end else if (bank_advance[b]) begin
         fetch_select[b] <= {fetch_select[b][BANK_ENTRIES-2:0], fetch_select[b][BANK_ENTRIES-1]};
       end
@@ -507,8 +527,8 @@ module jpf_recbuf
   assign head_ready[0] = prefetched != 2'd0;
   assign head_ready[1] = prefetched == 2'd2;
 
-  // After a rewind the passing records that the egress FIFO had taken a byte
-  // of come again, and they are handed to jpf_pack as failing records.
+  // After a rewind the passing records that the fabric had taken a byte of
+  // come again, and they are handed to jpf_pack as failing records.
   position_t  skip_left;
   logic [1:0] skip;
   logic [1:0] skipped;
@@ -522,7 +542,7 @@ module jpf_recbuf
     if (reset) begin
       skip_left <= '0;
     end else if (rewind) begin
-      skip_left <= position_t'(accepted_total - resume_ordinal);
+      skip_left <= position_t'(taken_total - resume_ordinal);
     end else begin
       skip_left <= skip_left - position_t'(skipped[0]) - position_t'(skipped[1]);
     end
@@ -537,13 +557,13 @@ module jpf_recbuf
   // Resume point: the queue position that a host reset rewinds to, the
   // count of passing records before it, and the oldest chunk that a record
   // from there on can touch. A candidate taken from the head moves up to be
-  // the resume point once the egress FIFO has taken a byte of every passing
+  // the resume point once the fabric has taken a byte of every passing
   // record before it, and a new candidate is taken at once. Neither moves
   // while records are skipped, since head and appended_total then disagree,
   // nor while a status beat is on its way, so that a rewind never passes it.
   logic [8:0]  candidate_lead;
 
-  assign candidate_lead = accepted_total - candidate_ordinal;
+  assign candidate_lead = taken_total - candidate_ordinal;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -564,12 +584,11 @@ module jpf_recbuf
   end
 
   // Status positions among the verdicts, at most two outstanding. The one
-  // sent last stays until the egress FIFO has taken its beat, and a rewind
-  // puts it back at the front, so that its beat is sent again in its place.
-  // With it, at most two are outstanding too.
+  // sent last stays until the fabric has taken its beat, and a rewind puts
+  // it back at the front, so that its beat is sent again in its place. With
+  // it, at most two are outstanding too.
   logic [1:0] status_count;
   position_t  status_position [2];
-  logic       sent_valid;
   position_t  sent_position;
   logic       restore;
 
