@@ -80,6 +80,12 @@ reason = "the read end's cut flag, set at the first host_clk edge of a host rese
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_egress_fifo.taken_gray"]
+to = ["u_egress_fifo.u_to_core.first[8]", "u_egress_fifo.u_to_core.first[9]", "u_egress_fifo.u_to_core.first[10]", "u_egress_fifo.u_to_core.first[11]"]
+reason = "Gray-coded pointer of the beats that the fabric has taken, the read pointer one host_clk cycle late and held during a host reset, so that the write end knows where a host reset resumes"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_egress_fifo.write_gray", "u_egress_fifo.write_pointer[3]"]
 to = ["u_egress_fifo.u_to_host.first[0]", "u_egress_fifo.u_to_host.first[1]", "u_egress_fifo.u_to_host.first[2]", "u_egress_fifo.u_to_host.first[3]"]
 reason = "Gray-coded write pointer of the egress FIFO. Its top bit equals the binary pointer's, so synthesis keeps write_pointer[3] for both."
