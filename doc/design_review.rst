@@ -88,13 +88,15 @@ Whether it passes is recorded in the runs table and the README, not here.
        reset were lost.
      - high
      - An end of the egress FIFO in reset reads full on its write side and
-       empty on its read side. After a host reset ``jpf_pack`` drops and
-       counts the record in progress and resumes at the next record start.
+       empty on its read side. After a host reset the record that the
+       fabric holds part of is dropped and counted, and ``jpf_pack`` resumes
+       at the first passing record of which the fabric has taken no byte.
        After a core reset alone the host end closes a record that it has
        begun with one beat of kind aborted.
-     - ``+test=core_reset``, ``+test=host_reset``, ``+test=both_resets`` and ``+test=reset_sweep``
-       ((c) in both release orders). The fabric model checks that every
-       record arrives whole or aborted.
+     - ``+test=core_reset``, ``+test=host_reset``, ``+test=both_resets``,
+       ``+test=reset_sweep`` ((c) in both release orders) and
+       ``+test=host_recovery``. The fabric model checks that every record
+       arrives whole or aborted.
    * - 7
      - A missing brace, as in ``{"a":{"b":1}``, left the depth at 1, so
        every later record nested inside it and parsing never recovered. An

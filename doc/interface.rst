@@ -303,10 +303,9 @@ Status (``out_kind`` 1)
    state, so a flush clears them with the rest.
 
    At most two status requests may be outstanding, that is requested and with
-   their status beat not yet in the egress FIFO, which holds eight beats. A
-   further request is counted as a protocol error and gets no beat. A host
-   that keeps at most two requests without their status beats is never
-   refused.
+   their status beat not yet taken by the fabric. A further request is
+   counted as a protocol error and gets no beat. A host that keeps at most two
+   requests without their status beats is never refused.
 
 Aborted record (``out_kind`` 2)
    One beat with ``out_count``, ``out_end``, ``out_match`` and ``out_data``
@@ -369,12 +368,15 @@ FIFO. The two resets may be asserted and released in any order.
    * - ``host_rst_n`` alone
      - Unchanged. The engine keeps filtering. The record whose start the
        fabric has received and whose end it has not is dropped and counted
-       in ``host_cut``, and sending resumes at the next passing record. A status beat that the egress FIFO had not yet taken
-       when the reset began is sent after it, ahead of any record. One already
-       in the FIFO is lost with the other beats there.
-     - ``out_valid`` low from the first ``host_clk`` edge of the reset. Beats
-       in the egress FIFO are lost and the credit count clears. Credits count from the first
-       ``host_clk`` edge after the release.
+       in ``host_cut``. Sending resumes at the first passing record of which
+       the fabric has taken no beat, and every record and status beat after
+       it, those in the egress FIFO included, is sent whole and in stream
+       order.
+     - ``out_valid`` low from the first ``host_clk`` edge of the reset. A beat
+       on the port when the reset begins is not taken. The egress FIFO is
+       emptied, its beats are sent again as the storage column says, and the
+       credit count clears. Credits count from the first ``host_clk`` edge
+       after the release.
    * - both
      - as ``core_rst_n`` alone
      - as ``host_rst_n`` alone, with no aborted-record beat

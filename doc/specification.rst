@@ -420,14 +420,32 @@ chunk worked out at fetch. It fetches as many as the window has room for
 before the cycle's records leave it, up to two, so a window of three takes
 one. A rule of room for two alone lets a packer that ends two records every
 cycle settle into four records in three cycles, with the window falling from
-three to one and refilling. A chunk is freed once every record that touches
-it has been sent or dropped.
+three to one and refilling. A chunk is freed once the fabric has taken a
+byte of every passing record that touches it, or the record has been dropped,
+so that a host reset can send those records again.
+
+After a host reset the packer resumes at the first passing record of which
+the fabric has taken no byte. The egress FIFO's read end keeps the pointer of
+the beats that the fabric has taken, one ``host_clk`` cycle behind the read
+pointer and held from the first edge of a host reset, and it crosses to the
+write end like the read pointer. Each FIFO entry carries how many records
+start in it and whether it is a status beat, so the write end can count the
+records and status beats that the fabric has taken. ``jpf_recbuf`` keeps the
+queue position, count and oldest chunk of the resume point, and at the FIFO's
+clear it moves the queue's head back there. Records that the fabric already
+has a byte of come back marked as failing, so the packer skips them. A status
+beat leaves its snapshot register only when the fabric takes it, and one
+status beat at a time is in flight. While records wait to be taken, their
+chunks stay held, so the packer sends its partly filled beat from an empty
+window when fewer than 32 chunks are free or ``descriptors_low`` is set.
+Without that, a partly filled beat could wait for a record that cannot arrive.
 
 The queue must never overflow, although a chunk can end up to 16 records and
 the host may withhold its credits for as long as it likes. A group holds at
 most two record ends, because a record opens only at depth 0, where nothing
 can end, so ends and starts alternate over the four slots. A flush group ends
-one record. When more than 244 entries are in use, ``jpf_recbuf`` registers
+one record. Entries count as in use from the resume point. When more than
+244 entries are in use, ``jpf_recbuf`` registers
 ``descriptors_low``, and ``jpf_events`` registers it once more and then stops
 E1 from leaving groups, exactly as in the event stage stall. Counted from the
 edge at which the flag is registered, at most six groups still reach the
@@ -595,7 +613,9 @@ that each hold ``{}`` and ``[]`` reads 902 chunks per 1,000 cycles, because the
 about 278 of their descriptors pile up behind the long record against the
 queue's 256. A packer that ends four records a cycle reaches 1,000 only with
 at least 312 queue entries, about 2,500 um2 more than the outline has room for
-(record pairs record). This case is a known miss too.
+(record pairs record). This case is a known miss too. Since the host-reset
+resend holds queue entries until the fabric has taken a byte of each record,
+it reads 828.
 
 The drop rule
 ^^^^^^^^^^^^^
@@ -744,6 +764,10 @@ check takes it. The registers are named as in the netlist.
      - two-flop synchronizer
    * - cut flag
      - ``read_cut`` (``host_clk``)
+     - ``u_to_core``
+     - two-flop synchronizer
+   * - taken pointer, Gray code
+     - ``taken_gray`` (``host_clk``)
      - ``u_to_core``
      - two-flop synchronizer
    * - FIFO entries

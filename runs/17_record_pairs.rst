@@ -103,6 +103,15 @@ record-pairs run stays in the bench as a listed miss in ``signoff/pending``
 for both revisions, with 902 chunks per kcycle as its figure, and the base's
 packer and queue are unchanged.
 
+The host-reset resend that followed (``1f892ee``) keeps queue entries and
+chunks for records until the fabric has taken a byte of them, so that a host
+reset can send them again. In this case that takes entries from a queue that
+is already the limit, and the run reads 828 on ``8bacd49``. The variant that
+resends only what the egress FIFO never took (``880c172``) read 836, so the
+cost lies in holding the records rather than in which point the reset
+resumes from. The backlog case with one short record a chunk reads 944
+there, against 945 before.
+
 Not checked: the four-end packer's pieces take only records of at most two
 bytes, so two records of up to about 30 bytes in a chunk would still fall
 short with it. Coverage, mutants, gate simulation and layout were not run on

@@ -63,7 +63,7 @@ floorplan.
 | Sustained input rate (`bench_chunks_per_kcycle`) | at least 999 | 1000 | `signoff run --only design,bench,coverage,mutants`, `c14b3f6` | met |
 | Review throughput cases (short records, array values) | at least 999 | 1000 and 1000 | same run | met |
 | Backlog rate cases | at least 999 | 1000 (half-filled chunks) and 945 (one short record a chunk), each over the rounds after its backlog settles | same run | open; see the open items |
-| Record pairs rate case (two short records a chunk after a 100-chunk record) | at least 999 | 902 over rounds 16 to 23 | bench's `record_pairs` run, `aedbd46`; trials in `runs/17_record_pairs.rst` | open (listed); three attempts missed it within the outline |
+| Record pairs rate case (two short records a chunk after a 100-chunk record) | at least 999 | 828 over rounds 16 to 23 (902 before the host-reset resend) | bench's `record_pairs` run, `8bacd49` (`aedbd46` before); trials in `runs/17_record_pairs.rst` | open (listed); three attempts missed it within the outline |
 | Bench, coverage, mutants | every run passes; 90% of lines and branches; 85% of 30 and 70% of 20 | 15 of 16 bench items, the rate run failing on the backlog case; coverage and mutants cannot run while it fails. On a copy of `d2fa41f` whose rate run only prints that figure they read 100% of lines and of branches, and 100% and 95% (19 of 20) | same run | open |
 | Cells | about 50,000 planned; sign-off's bar 150,000 without buffers and ties (1.5 times its ceiling of 100,000) | 157,099 after flow synthesis, `NUM_PREDICATES` = 12; 139,960 as sign-off counts them | `make synth` and `signoff run --only size` on `23d6cdb` | met by sign-off's count; about three times the estimate |
 | Setup at placement, `core_clk` (SS) | WNS no worse than -47 ps | -3.1 ps (TNS -9.1 ps) after detailed placement and setup repair, from -264.0 ps before repair | sixth pass | met |
