@@ -65,7 +65,7 @@ floorplan.
 | Backlog rate cases | at least 999 | 1000 (half-filled chunks) and 945 (one short record a chunk), each over the rounds after its backlog settles | same run | open; see the open items |
 | Record pairs rate case (two short records a chunk after a 100-chunk record) | at least 999 | 828 over rounds 16 to 23 (902 before the host-reset resend) | bench's `record_pairs` run, `8bacd49` (`aedbd46` before); trials in `runs/17_record_pairs.rst` | open (listed); three attempts missed it within the outline |
 | Bench, coverage, mutants | every run passes; 90% of lines and branches; 85% of 30 and 70% of 20 | 15 of 16 bench items, the rate run failing on the backlog case; coverage and mutants cannot run while it fails. On a copy of `d2fa41f` whose rate run only prints that figure they read 100% of lines and of branches, and 100% and 95% (19 of 20) | same run | open |
-| Cells | about 50,000 planned; sign-off's bar 150,000 without buffers and ties (1.5 times its ceiling of 100,000) | 157,099 after flow synthesis, `NUM_PREDICATES` = 12; 139,960 as sign-off counts them | `make synth` and `signoff run --only size` on `23d6cdb` | met by sign-off's count; about three times the estimate |
+| Cells | about 50,000 planned; sign-off's bar 150,000 without buffers and ties (1.5 times its ceiling of 100,000) | 157,847 after flow synthesis, `NUM_PREDICATES` = 12; 140,636 as sign-off counts them | `make synth` and `signoff run --only size` on `8bacd49` | met by sign-off's count; about three times the estimate |
 | Setup at placement, `core_clk` (SS) | WNS no worse than -47 ps | -3.1 ps (TNS -9.1 ps) after detailed placement and setup repair, from -264.0 ps before repair | sixth pass | met |
 | Setup at placement, `host_clk` (SS) | WNS no worse than -62 ps | no failing endpoint (not read separately in the sixth pass, whose worst endpoint is on `core_clk` at -3.1 ps) | fifth pass | met |
 | Clock skew after the tree (SS, propagated, placement parasitics) | about 60 ps for `core_clk`, 40 ps for `host_clk` | `core_clk` registers 540 to 594 ps (53.5 ps), gated registers 552 to 593 ps, SRAMs 521 to 572 ps, ahead of them by design; `host_clk` 138 to 152 ps (14.0 ps) | sixth pass, `flow/clock_report.tcl` | met at this stage (the fifth pass had 103 ps) |
@@ -100,7 +100,7 @@ The final revision's figures, from its own runs before it was merged
 | Function checks | as the base | bench 16 of 16 before the backlog case was lengthened, 100% of 2,019 lines and 671 branches, mutants 30 of 30 and 19 of 20; on `c5b8102` and `b30e7c6` the lengthened backlog case fails as on the base, 15 of 16 | `make final-function`, `562caec`, `c5b8102` and `b30e7c6` | open with the base's row |
 | Rate with index steps | 1000 chunks per kcycle | 1000 on every array-index rate case | same runs | met |
 | Verdict latency and four-state reset on the final's RTL | 16 cycles, 12 + ceil(n/4) above four events; no control output unknown | 13 and 13 cycles for a last chunk of four events, 17 for the 20-event chunk; every control output known | `make check-latency check-reset VARIANT=final`, `431ccf6` | met |
-| Cells | sign-off's bar of 150,000, as the base | 168,095 after flow synthesis, 7.0% over the base; 149,370 as sign-off counts them, 630 below the bar | `make synth VARIANT=final` and `signoff run signoff/jpf_final.toml --only size` on `23d6cdb` | met by sign-off's count |
+| Cells | sign-off's bar of 150,000, as the base | 169,020 after flow synthesis, 7.1% over the base; 150,282 as sign-off counts them, 282 over the bar | `make synth VARIANT=final` and `signoff run signoff/jpf_final.toml --only size` on `8bacd49` | missed (listed) |
 | Utilization in the base outline | about 54% | 53.2% by the specification's measure at global placement (sign-off's count 63.8%); pins, macros and outline equal to the base's | `make check-floorplan check-positions VARIANT=final` on that run | met at global placement |
 | Setup at placement, `core_clk` (SS) | WNS no worse than -47 ps, as the base | -45.0 ps (TNS -5.7 ns) after detailed placement and bounded repair, from -297.3 ps before repair, worst at the record buffer's `read_span`; the A1 row registers, which missed by 139.9 ps on the three-lookup chain (`76b6e56`), are no longer the worst | same run | met |
 | Tree stage (SS, placement parasitics) | as the base | `core_clk` registers 574.3 to 633.5 ps (59.2 ps), gated 557.7 to 634.6 ps, SRAMs 483.2 to 599.6 ps; `host_clk` 137.6 to 148.4 ps; clock slew at most 60.6 ps; hold +3.8 ps after 4,415 buffers, setup -39.2 ps on 723 endpoints | `make cts VARIANT=final` from a clone of `3c56042` | met but for 0.6 ps of clock slew |
@@ -198,9 +198,10 @@ Open, with the reasons in `signoff/pending` and the run records:
   pass ran with a 24 GB swap file. Detailed routing and the ECO run at
   twelve threads (`DETAILED_ROUTE_THREADS`), and the other stages at eight.
 - The block is about three times the requirements' estimate of 50,000
-  cells: 157,099 in the base and 168,095 in the final after synthesis. By
-  sign-off's count, which leaves out buffers and ties, they are 139,960 and
-  149,370 against its bar of 150,000, so the final has 630 cells to spare.
+  cells: 157,847 in the base and 169,020 in the final after synthesis at
+  `8bacd49`. By sign-off's count, which leaves out buffers and ties, they are
+  140,636 and 150,282 against its bar of 150,000, so the final is 282 over
+  it (listed). The host-reset resend added about 700 of them.
   The size lies in the chunk-wide datapaths (ingress FIFO, key hash and value capture, the
   packer's shifters and the descriptor queue, the egress FIFO), not in the
   predicates, which are already at the fewest that the requirements accept
