@@ -422,3 +422,21 @@ give the figure.
      - -
      - -
      - about 2,224 more for the smallest change that reaches 1,000, 5,216 more in the record buffer with 512 entries
+   * - Eleventh pass, base (``18_eleventh_pass.rst``)
+     - ``8bacd49``
+     - detailed placement, then the tree stage
+     - -50.8 after placement repair
+     - -0.9
+     - -
+     - -
+     - -
+     - 157,847 cells after synthesis
+   * - Eleventh pass, final (``18_eleventh_pass.rst``)
+     - ``8bacd49``
+     - detailed placement, then the tree stage
+     - -155.8 after placement repair
+     - -28.2
+     - -
+     - -
+     - -
+     - 169,020 cells after synthesis

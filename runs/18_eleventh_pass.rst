@@ -1,0 +1,71 @@
+Eleventh pass: the host-reset resend on the layout
+==================================================
+
+The eleventh pass lays out the RTL of ``8bacd49``, which mends the host-reset
+recovery, ``host_cut`` and the transition row's holding register. We ran
+``make signoff`` for the base and ``make grt VARIANT=final`` for the final
+revision, each in its own clone of ``8bacd49``, side by side on one machine
+with the flow's eight threads each. Both runs start from synthesis, since the
+machine holds no earlier stage.
+
+Synthesis and floorplan
+-----------------------
+
+The resend adds 152 flops and about 1,700 cells in a quick synthesis. By
+sign-off's count, which leaves out buffers and ties, the base stays under the
+bar of 150,000 cells and the final goes 282 over it (listed in
+``signoff/pending``)::
+
+   base:  figures: synth_cells=1.5783e+05 logic_cells=1.4064e+05 registers=30429
+   final: figures: synth_cells=1.69e+05 logic_cells=1.5028e+05 registers=30816
+
+The floorplan check on the globally placed base of ``048233f`` (same RTL) in
+``make ci`` reads 50.9% by the specification's measure, within the check's
+51.0%::
+
+   PASS  utilization            50.9% by the specification (23862 um2 of scan netlist cells over 46862 um2), target 50%
+
+Placement
+---------
+
+Setup repair after detailed placement left the base 50.8 ps short of the
+period, against -3.1 ps on the sixth pass, and the final 155.8 ps short. The
+worst endpoints of both are the record buffer's ``oldest``, the oldest chunk
+still needed, which the resend now takes as the later of the registered value
+and a bound that chooses between the resume point's chunk and the packer's
+position. That adds a multiplexer, two 11-bit subtractions and a compare
+behind the ``reached`` select, which was already a long path::
+
+   Iter   |  WNS     |   StTNS    |   EnTNS    |  Viol  |  Worst
+       0* | -383.070 |   -21051.6 |  -175227.5 |   1540 | u_recbuf.fetch_select\[1\]\[73\]$_SDFFCE_PN0P_/D
+    final |  -49.696 |    -1137.7 |     -777.0 |     68 | u_recbuf.oldest\[0\]$_SDFFE_PP0N_/D
+   tns max -898.72
+   wns max -50.80
+
+The worst path starts at the descriptor queue's ``tail`` and runs through 25
+cells, most of them SLVT already, into ``oldest[8]``. Only ``oldest[0..10]``
+and ``read_span[0][0]`` (-15.6 ps) fail in the base. The fix is to register
+the bound a cycle early, which frees chunks a cycle later, and to hold
+``oldest`` in the cycles in which the bound can move backward.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (SS)
+     - Base, sixth pass
+     - Base, eleventh pass
+     - Final, eleventh pass
+   * - Cells after synthesis (sign-off's count)
+     - 155,339 (RTL ``80c1d2c``)
+     - 157,847 (140,636)
+     - 169,020 (150,282)
+   * - Setup after detailed placement and repair
+     - -3.1 ps
+     - -50.8 ps (TNS -0.9 ns, 68 endpoints)
+     - -155.8 ps (TNS -28.2 ns, 826 endpoints)
+
+Stage times of the base at eight threads: synthesis 6 minutes, floorplan 2,
+global placement 6, resizing 7, detailed placement with repair 14.
+
+Not run yet at this commit: the tree and global-route stages, detailed
+routing, the ECO and sign-off.

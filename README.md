@@ -10,37 +10,31 @@ ASAP7 at 1.06 GHz with 16 SRAM macros, built with OpenROAD-flow-scripts.
 ![Routed base design at commit 6932ba5: macros purple, flip-flops green, other cells and fill blue, keep-out red, pins orange](runs/routed.png)
 
 The design is **not signed off**. The RTL was frozen at `80c1d2c`, with the
-outline fixed at 50% utilization, and has since changed only with a reason
-from a report or a failing run. The third pass (`runs/07_third_full_pass.rst`)
-took it from a clean checkout to a routed database and a GDS with detailed
-routing held to two iterations, and its whole sign-off run is still the latest
-one on a layout. The fourth and fifth passes (`runs/08_fourth_pass.rst`,
-`runs/09_fifth_pass.rst`) brought setup, hold and the clock tree into line at
-the tree stage, but their global routes did not converge. The sixth pass
-(`runs/10_sixth_pass.rst`) moved the descriptor queue's bank 1 out of the
-band between the macro rows and gave each queue row one clock buffer. Its
-clock tree meets the skew target, and its global route is the first to end
-without overflow, after 29 passes. Its repair after global routing and its
-detailed route had not ended when this commit was made, so it has no routed
-figure yet. The eighth pass (`runs/12_eighth_pass.rst`) traced the
-congestion over bank 0 to the queue array's read gates, which the placer
-leaves 21 um from their flops, and the ninth (`runs/13_ninth_pass.rst`)
-fixed them under their slots, which helped placement but made the global
-route stall after the tree stage, so the flow is back to the sixth pass's
-arrangement. The tenth pass (`runs/14_global_route_repair.rst`,
-`runs/15_tenth_pass_detailed_route.rst`) repairs hold first without cost to
-setup, ended its global-route stage at setup -83.1 ps and went on to
-detailed routing (`runs/16_tenth_pass_route_end.rst`), which was down to
-one violation and had not ended when this commit was made. A packer
-with three chunk reads a cycle, which closes the
-backlog rate case in the bench, was merged and then reverted, because its
-netlist fills 53.7% of the fixed outline against 50% (branch `packer3`, see
-the open items). `signoff/pending` lists each miss.
+outline fixed at 50% utilization, and has changed since only with a reason
+from a report or a failing test. The latest RTL mends three faults that the
+bench now tests. A host reset loses only the record that the fabric holds
+part of, `host_cut` counts exactly that record, and every other passing
+record is sent again from the first one that the fabric has no byte of
+(`+test=host_recovery`). The transition row's holding register clears on a
+core reset (`+test=transition_hold`). Every bench run of both revisions passes except two
+listed rate cases in which short records follow a long one (`+test=backlog`
+at 944 and `+test=record_pairs` at 828 chunks per kcycle), which three
+attempts could not close inside the outline (`runs/17_record_pairs.rst`).
+
+The only whole sign-off run on a layout is still the third pass's
+(`runs/07_third_full_pass.rst`), whose detailed route was held to two
+iterations. Later passes brought setup, hold and the clock tree into line at
+the tree stage and gave a global route without overflow, and the tenth pass's
+detailed route came down to one violation (`runs/16_tenth_pass_route_end.rst`)
+before its machine was replaced, so no routed database of the current design
+exists. The eleventh pass lays out the mended RTL of `8bacd49`
+(`runs/18_eleventh_pass.rst`).
+`signoff/pending` lists each miss.
 
 The final revision (array-index steps) exists as a specification, a model,
-vectors, and RTL and bench patches in `eco/` that pass the function checks
-but for the base's listed backlog case. It has not been through the flow past
-placement.
+vectors, and RTL and bench patches in `eco/`. `make signoff VARIANT=final`
+signs it off with its own configuration, `signoff/jpf_final.toml`. It has not
+been through detailed routing.
 
 ## Targets
 
@@ -60,11 +54,11 @@ floorplan.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Sustained input rate (`bench_chunks_per_kcycle`) | at least 999 | 1000 | `signoff run --only design,bench,coverage,mutants`, `c14b3f6` | met |
+| Sustained input rate (`bench_chunks_per_kcycle`) | at least 999 | 1000 | `signoff run --only lock,design,bench`, `8bacd49` | met |
 | Review throughput cases (short records, array values) | at least 999 | 1000 and 1000 | same run | met |
-| Backlog rate cases | at least 999 | 1000 (half-filled chunks) and 945 (one short record a chunk), each over the rounds after its backlog settles | same run | open; see the open items |
+| Backlog rate cases | at least 999 | 1000 (half-filled chunks, in `+test=rate`) and 944 (one short record a chunk, `+test=backlog`), each over the rounds after its backlog settles | same run | open (listed); see the open items |
 | Record pairs rate case (two short records a chunk after a 100-chunk record) | at least 999 | 828 over rounds 16 to 23 (902 before the host-reset resend) | bench's `record_pairs` run, `8bacd49` (`aedbd46` before); trials in `runs/17_record_pairs.rst` | open (listed); three attempts missed it within the outline |
-| Bench, coverage, mutants | every run passes; 90% of lines and branches; 85% of 30 and 70% of 20 | 15 of 16 bench items, the rate run failing on the backlog case; coverage and mutants cannot run while it fails. On a copy of `d2fa41f` whose rate run only prints that figure they read 100% of lines and of branches, and 100% and 95% (19 of 20) | same run | open |
+| Bench, coverage, mutants | every run passes; 90% of lines and branches; 85% of 30 and 70% of 20 | 14 of 16 bench items, the listed backlog and record-pairs runs failing; coverage and mutants cannot run while they fail. On a copy of `d2fa41f` whose rate run only printed the backlog figure they read 100% of lines and of branches, and 100% and 95% (19 of 20) | same run | open |
 | Cells | about 50,000 planned; sign-off's bar 150,000 without buffers and ties (1.5 times its ceiling of 100,000) | 157,847 after flow synthesis, `NUM_PREDICATES` = 12; 140,636 as sign-off counts them | `make synth` and `signoff run --only size` on `8bacd49` | met by sign-off's count; about three times the estimate |
 | Setup at placement, `core_clk` (SS) | WNS no worse than -47 ps | -3.1 ps (TNS -9.1 ps) after detailed placement and setup repair, from -264.0 ps before repair | sixth pass | met |
 | Setup at placement, `host_clk` (SS) | WNS no worse than -62 ps | no failing endpoint (not read separately in the sixth pass, whose worst endpoint is on `core_clk` at -3.1 ps) | fifth pass | met |
@@ -97,7 +91,7 @@ The final revision's figures, from its own runs before it was merged
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Function checks | as the base | bench 16 of 16 before the backlog case was lengthened, 100% of 2,019 lines and 671 branches, mutants 30 of 30 and 19 of 20; on `c5b8102` and `b30e7c6` the lengthened backlog case fails as on the base, 15 of 16 | `make final-function`, `562caec`, `c5b8102` and `b30e7c6` | open with the base's row |
+| Function checks | as the base | bench 14 of 16 items on `8bacd49`, the listed backlog (944) and record-pairs (828) runs failing as on the base; at `562caec`, before those cases, 100% of 2,019 lines and 671 branches, mutants 30 of 30 and 19 of 20 | `signoff run signoff/jpf_final.toml --only design,bench` on `8bacd49`; `make final-function` on `562caec` | open with the base's rows |
 | Rate with index steps | 1000 chunks per kcycle | 1000 on every array-index rate case | same runs | met |
 | Verdict latency and four-state reset on the final's RTL | 16 cycles, 12 + ceil(n/4) above four events; no control output unknown | 13 and 13 cycles for a last chunk of four events, 17 for the 20-event chunk; every control output known | `make check-latency check-reset VARIANT=final`, `431ccf6` | met |
 | Cells | sign-off's bar of 150,000, as the base | 169,020 after flow synthesis, 7.1% over the base; 150,282 as sign-off counts them, 282 over the bar | `make synth VARIANT=final` and `signoff run signoff/jpf_final.toml --only size` on `8bacd49` | missed (listed) |
@@ -222,11 +216,14 @@ Open, with the reasons in `signoff/pending` and the run records:
   repair only sizes cells, and each wire is kept during extraction and put
   back after it; with that the script ran to its end there (38 hold buffers,
   76 nets routed again, no router violation left).
-- The backlog case with one short record a chunk reads 945 chunks per kcycle
-  once the descriptor queue has filled (bench's rate run, 24 rounds and then
-  8 measured). The packer ends at most two of these records a cycle, and the
-  egress FIFO's eight beats do not cover the cycles that the host then waits
-  (specification, Sixteen record ends a beat). While the rate run fails,
+- The backlog case with one short record a chunk reads 944 chunks per kcycle
+  once the descriptor queue has filled (the bench's backlog run, 24 rounds and
+  then 8 measured), and two short records a chunk after a long record read
+  828 (the record-pairs run). The packer ends at most two of these records a
+  cycle, the egress FIFO's eight beats do not cover the cycles that the host
+  then waits (specification, Sixteen record ends a beat), and in the
+  record-pairs case the descriptor queue is too short as well
+  (`runs/17_record_pairs.rst`). While these runs fail,
   sign-off's coverage and mutants checks cannot run, because both need every
   run to pass. A packer with three chunk reads a cycle (branch `packer3`,
   `39eaec7` and `680c32a`) reads 1000 on every rate case, and with it every
@@ -237,8 +234,10 @@ Open, with the reasons in `signoff/pending` and the run records:
   CI, the base came to 169,130 cells against the 170,000 planned, and it
   placed at -437.6 ps before repair and -231.5 ps when we stopped the repair
   (`runs/10_sixth_pass.rst`). In trials outside the repository the case,
-  repeated without end, still settled at 993 with it. A packer that fits
-  the outline and the clock is still to be designed.
+  repeated without end, still settled at 993 with it, and it reads 921 on
+  the record-pairs case. A packer that ends four records a cycle needs a
+  queue of at least 312 entries there, about 2,500 um2 more than the outline
+  has room for.
 - From `806bd81` the queue arrays' flops are released after global
   placement, so repair may size them and legalization move them. The eighth
   pass placed the base that way and ended its tree stage without a
