@@ -60,7 +60,7 @@ floorplan.
 | Record pairs rate case (two short records a chunk after a 100-chunk record) | at least 999 | 828 over rounds 16 to 23 (902 before the host-reset resend) | bench's `record_pairs` run, `8bacd49` (`aedbd46` before); trials in `runs/17_record_pairs.rst` | open (listed); three attempts missed it within the outline |
 | Bench, coverage, mutants | every run passes; 90% of lines and branches; 85% of 30 and 70% of 20 | 14 of 16 bench items, the listed backlog and record-pairs runs failing; coverage and mutants cannot run while they fail. On a copy of `d2fa41f` whose rate run only printed the backlog figure they read 100% of lines and of branches, and 100% and 95% (19 of 20) | same run | open |
 | Cells | about 50,000 planned; sign-off's bar 150,000 without buffers and ties (1.5 times its ceiling of 100,000) | 157,847 after flow synthesis, `NUM_PREDICATES` = 12; 140,636 as sign-off counts them | `make synth` and `signoff run --only size` on `8bacd49` | met by sign-off's count; about three times the estimate |
-| Setup at placement, `core_clk` (SS) | WNS no worse than -47 ps | -3.1 ps (TNS -9.1 ps) after detailed placement and setup repair, from -264.0 ps before repair | sixth pass | met |
+| Setup at placement, `core_clk` (SS) | WNS no worse than -47 ps | -50.8 ps (TNS -0.9 ns, 68 endpoints) after detailed placement and setup repair, from -383.1 ps before repair, worst at the record buffer's `oldest` after the host-reset resend; -3.1 ps on the sixth pass's RTL | eleventh pass, `8bacd49` (`runs/18_eleventh_pass.rst`) | missed by 3.8 ps |
 | Setup at placement, `host_clk` (SS) | WNS no worse than -62 ps | no failing endpoint (not read separately in the sixth pass, whose worst endpoint is on `core_clk` at -3.1 ps) | fifth pass | met |
 | Clock skew after the tree (SS, propagated, placement parasitics) | about 60 ps for `core_clk`, 40 ps for `host_clk` | `core_clk` registers 540 to 594 ps (53.5 ps), gated registers 552 to 593 ps, SRAMs 521 to 572 ps, ahead of them by design; `host_clk` 138 to 152 ps (14.0 ps) | sixth pass, `flow/clock_report.tcl` | met at this stage (the fifth pass had 103 ps) |
 | Clock slew after the tree (SS, placement parasitics) | sign-off's 60 ps at TT | at most 51.8 ps at SS on every register and SRAM clock pin, after 7 leaf buffers were copied | sixth pass | met at this stage |
@@ -96,7 +96,7 @@ The final revision's figures, from its own runs before it was merged
 | Verdict latency and four-state reset on the final's RTL | 16 cycles, 12 + ceil(n/4) above four events; no control output unknown | 13 and 13 cycles for a last chunk of four events, 17 for the 20-event chunk; every control output known | `make check-latency check-reset VARIANT=final`, `431ccf6` | met |
 | Cells | sign-off's bar of 150,000, as the base | 169,020 after flow synthesis, 7.1% over the base; 150,282 as sign-off counts them, 282 over the bar | `make synth VARIANT=final` and `signoff run signoff/jpf_final.toml --only size` on `8bacd49` | missed (listed) |
 | Utilization in the base outline | about 54% | 53.2% by the specification's measure at global placement (sign-off's count 63.8%); pins, macros and outline equal to the base's | `make check-floorplan check-positions VARIANT=final` on that run | met at global placement |
-| Setup at placement, `core_clk` (SS) | WNS no worse than -47 ps, as the base | -45.0 ps (TNS -5.7 ns) after detailed placement and bounded repair, from -297.3 ps before repair, worst at the record buffer's `read_span`; the A1 row registers, which missed by 139.9 ps on the three-lookup chain (`76b6e56`), are no longer the worst | same run | met |
+| Setup at placement, `core_clk` (SS) | WNS no worse than -47 ps, as the base | -155.8 ps (TNS -28.2 ns, 826 endpoints) after detailed placement and repair, from -444.9 ps before repair, worst at the record buffer's `oldest`; -45.0 ps at `3c56042` before the resend | eleventh pass, `8bacd49` | missed |
 | Tree stage (SS, placement parasitics) | as the base | `core_clk` registers 574.3 to 633.5 ps (59.2 ps), gated 557.7 to 634.6 ps, SRAMs 483.2 to 599.6 ps; `host_clk` 137.6 to 148.4 ps; clock slew at most 60.6 ps; hold +3.8 ps after 4,415 buffers, setup -39.2 ps on 723 endpoints | `make cts VARIANT=final` from a clone of `3c56042` | met but for 0.6 ps of clock slew |
 | Global routing and its timing (SS) | no overflow; setup and hold nearly met | no overflow after 17 passes (40 minutes, 2,799,681 um); before repair setup -434.7 ps (3,402 endpoints), hold -66.3 ps (941 endpoints), registers 608.1 to 692.2 ps, clock slew up to 211.6 ps on gated sinks; after slew, bounded setup and hold repair setup -87.4 ps and hold +3.0 ps, but after legalization and the incremental route the stage ended at setup -216.6 ps (TNS -27.6 ns) and hold -20.6 ps, with gated clock slew up to 230.0 ps | same run, stage ended in 2 h 48 min | open |
 | Global routing and its timing on the flow of `845aeaa` (SS) | as above | no overflow after 16 passes (32 minutes, 2,796,970 um); before repair setup -469.0 ps, hold -110.4 ps on 357 endpoints, registers 603 to 783 ps; at the stage's end setup -650.7 ps (TNS -144.6 ns) and hold -54.5 ps, from delay cells that hold repair put behind a detoured clock leaf | tree and global-route stages from the final's placement at `3c56042`, clone of `d5c90c8`, `runs/15_tenth_pass_detailed_route.rst` | open |
