@@ -58,7 +58,7 @@ floorplan.
 | Review throughput cases (short records, array values) | at least 999 | 1000 and 1000 | same run | met |
 | Backlog rate cases | at least 999 | 1000 (half-filled chunks, in `+test=rate`) and 944 (one short record a chunk, `+test=backlog`), each over the rounds after its backlog settles | same run | open (listed); see the open items |
 | Record pairs rate case (two short records a chunk after a 100-chunk record) | at least 999 | 828 over rounds 16 to 23 (902 before the host-reset resend) | bench's `record_pairs` run, `8bacd49` (`aedbd46` before); trials in `runs/17_record_pairs.rst` | open (listed); three attempts missed it within the outline |
-| Bench, coverage, mutants | every run passes; 90% of lines and branches; 85% of 30 and 70% of 20 | 14 of 16 bench items, the listed backlog and record-pairs runs failing; coverage and mutants cannot run while they fail. On a copy of `d2fa41f` whose rate run only printed the backlog figure they read 100% of lines and of branches, and 100% and 95% (19 of 20) | same run | open |
+| Bench, coverage, mutants | every run passes; 90% of lines and branches; 85% of 30 and 70% of 20 | 14 of 16 bench items, the listed backlog and record-pairs runs failing; coverage and mutants cannot run while they fail. On a copy of `26ed57f` whose two listed runs only print their figures they read 100% of lines (2,106) and 99.9% of branches (706 of 707), and 100% and 95% (19 of 20) of mutants | same run | open |
 | Cells | about 50,000 planned; sign-off's bar 150,000 without buffers and ties (1.5 times its ceiling of 100,000) | 157,847 after flow synthesis, `NUM_PREDICATES` = 12; 140,636 as sign-off counts them | `make synth` and `signoff run --only size` on `8bacd49` | met by sign-off's count; about three times the estimate |
 | Setup at placement, `core_clk` (SS) | WNS no worse than -47 ps | -50.8 ps (TNS -0.9 ns, 68 endpoints) after detailed placement and setup repair, from -383.1 ps before repair, worst at the record buffer's `oldest` after the host-reset resend; -3.1 ps on the sixth pass's RTL | eleventh pass, `8bacd49` (`runs/18_eleventh_pass.rst`) | missed by 3.8 ps |
 | Setup at placement, `host_clk` (SS) | WNS no worse than -62 ps | no failing endpoint (not read separately in the sixth pass, whose worst endpoint is on `core_clk` at -3.1 ps) | fifth pass | met |
