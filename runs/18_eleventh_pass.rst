@@ -63,9 +63,39 @@ the bound a cycle early, which frees chunks a cycle later, and to hold
      - -3.1 ps
      - -50.8 ps (TNS -0.9 ns, 68 endpoints)
      - -155.8 ps (TNS -28.2 ns, 826 endpoints)
+   * - Tree stage, setup and hold after repair
+     - tenth pass: +0.07 ps, +3.8 ps with 394 hold buffers
+     - -0.30 ps (3 endpoints), +4.66 ps with 4,384 hold buffers
+     - running
+   * - ``core_clk`` registers after the tree
+     - tenth pass: 541.0 to 601.9 ps
+     - 546.6 to 600.2 ps (53.6 ps)
+     - running
+
+Clock trees
+-----------
+
+With propagated clocks the base's tree stage started at setup -147.3 ps (TNS
+-38.7 ns) and hold -98.0 ps on 3,441 endpoints. Its setup repair and then the
+hold repair that keeps setup (``flow/clock_repair.tcl``) ended at -0.30 ps on
+three endpoints and hold +4.66 ps, with 4,384 hold buffers against the tenth
+pass's 394::
+
+   [INFO RSZ-0032] Inserted 4384 hold buffers.
+   tns max -0.52
+   wns max -0.30
+   worst slack min 4.66
+   [INFO FLW-0407] hold endpoints 0, setup endpoints 3 after repair
+
+The registers of ``core_clk`` spread over 53.6 ps (546.6 to 600.2 ps), the
+gated registers 544.6 to 601.9 ps once the slow leaves were split (12 leaf
+drivers copied), and the SRAMs 519.2 to 567.3 ps, ahead of them by design.
+``host_clk`` spreads over 15.6 ps. Clock slew is at most 57.6 ps at SS on
+placement parasitics.
 
 Stage times of the base at eight threads: synthesis 6 minutes, floorplan 2,
-global placement 6, resizing 7, detailed placement with repair 14.
+global placement 6, resizing 7, detailed placement with repair 14, and the
+tree stage 19.
 
-Not run yet at this commit: the tree and global-route stages, detailed
-routing, the ECO and sign-off.
+Not run yet at this commit: the global-route stage, detailed routing, the ECO
+and sign-off.
