@@ -66,11 +66,11 @@ the bound a cycle early, which frees chunks a cycle later, and to hold
    * - Tree stage, setup and hold after repair
      - tenth pass: +0.07 ps, +3.8 ps with 394 hold buffers
      - -0.30 ps (3 endpoints), +4.66 ps with 4,384 hold buffers
-     - running
+     - failed in detailed placement (DPL-0036) after 4,177 hold buffers
    * - ``core_clk`` registers after the tree
      - tenth pass: 541.0 to 601.9 ps
      - 546.6 to 600.2 ps (53.6 ps)
-     - running
+     - 554.3 to 603.3 ps (49.0 ps), before repair
 
 Clock trees
 -----------
@@ -92,6 +92,24 @@ gated registers 544.6 to 601.9 ps once the slow leaves were split (12 leaf
 drivers copied), and the SRAMs 519.2 to 567.3 ps, ahead of them by design.
 ``host_clk`` spreads over 15.6 ps. Clock slew is at most 57.6 ps at SS on
 placement parasitics.
+
+Most of the hold buffers go to the storage port's registers. Hold repair's
+worst endpoint is ``u_ingress.port_data[11]`` at -98.0 ps, and the first
+300 buffers all serve ``port_data`` bits and ``u_ingress.outstanding``, so the
+input ports' hold needs a look before the next pass.
+
+The final revision's tree stage failed. Its hold repair inserted 4,177
+buffers (worst -85.6 ps, again at ``u_ingress.port_data``), and the detailed
+placement after it could not place three cells in the crowded corner around
+record-buffer bank 1::
+
+   [INFO DPL-0035]  u_recbuf.bank\[1\].u_sram.stage_data\[126\]$_DFF_P_
+   [INFO DPL-0035]  u_recbuf.bank\[1\].u_sram.stage_data\[127\]$_DFF_P_
+   [INFO DPL-0035]  u_events.group\[919\]$_DFF_P_
+   [ERROR DPL-0036] Detailed placement failed.
+
+Before repair it read setup -194.1 ps and hold -85.6 ps on 3,268 endpoints,
+with its registers at 554.3 to 603.3 ps. The stage wrote no database.
 
 Stage times of the base at eight threads: synthesis 6 minutes, floorplan 2,
 global placement 6, resizing 7, detailed placement with repair 14, and the

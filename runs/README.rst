@@ -424,16 +424,16 @@ give the figure.
      - about 2,224 more for the smallest change that reaches 1,000, 5,216 more in the record buffer with 512 entries
    * - Eleventh pass, base (``18_eleventh_pass.rst``)
      - ``8bacd49``
-     - detailed placement, then the tree stage
-     - -50.8 after placement repair
-     - -0.9
-     - -
+     - tree stage, then the global route
+     - -50.8 after placement repair, -0.30 after the tree stage
+     - -0.9 after placement repair
+     - +4.66 ps after the tree stage, 4,384 hold buffers
      - -
      - -
      - 157,847 cells after synthesis
    * - Eleventh pass, final (``18_eleventh_pass.rst``)
      - ``8bacd49``
-     - detailed placement, then the tree stage
+     - tree stage, failed in detailed placement after hold repair (DPL-0036)
      - -155.8 after placement repair
      - -28.2
      - -
