@@ -44,9 +44,20 @@ behind the ``reached`` select, which was already a long path::
 
 The worst path starts at the descriptor queue's ``tail`` and runs through 25
 cells, most of them SLVT already, into ``oldest[8]``. Only ``oldest[0..10]``
-and ``read_span[0][0]`` (-15.6 ps) fail in the base. The fix is to register
-the bound a cycle early, which frees chunks a cycle later, and to hold
-``oldest`` in the cycles in which the bound can move backward.
+and ``read_span[0][0]`` (-15.6 ps) fail in the base.
+
+Commit ``7dc4c9e``, after this pass's RTL, registers the bound a cycle early,
+which frees chunks a cycle later, and holds ``oldest`` in the cycle in which
+``pack_holding`` rises and in the cycle after a rewind, the two cycles in
+which the bound can step back. An assertion checks that a passing record at
+the queue's head still has all its chunks. It fails when the bound ignores
+``pack_holding``, in the host_recovery and host_reset runs, and it passes on
+the retimed RTL, whose bench matches the earlier one in every figure. A
+synthesis of ``jpf_recbuf`` alone, timed with ideal clocks at SS, puts the
+register-to-register slack into ``oldest`` at +308.4 ps, from -88.8 ps,
+for 13 more flops. A run without the two holds passed the reset runs too, so
+the holds are a margin that the bench does not show to be needed. That
+retiming has not been through the flow yet.
 
 .. list-table::
    :header-rows: 1
