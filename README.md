@@ -62,9 +62,9 @@ floorplan.
 | Cells | about 50,000 planned; sign-off's bar 150,000 without buffers and ties (1.5 times its ceiling of 100,000) | 157,847 after flow synthesis, `NUM_PREDICATES` = 12; 140,636 as sign-off counts them | `make synth` and `signoff run --only size` on `8bacd49` | met by sign-off's count; about three times the estimate |
 | Setup at placement, `core_clk` (SS) | WNS no worse than -47 ps | -50.8 ps (TNS -0.9 ns, 68 endpoints) after detailed placement and setup repair, from -383.1 ps before repair, worst at the record buffer's `oldest` after the host-reset resend; -3.1 ps on the sixth pass's RTL | eleventh pass, `8bacd49` (`runs/18_eleventh_pass.rst`) | missed by 3.8 ps |
 | Setup at placement, `host_clk` (SS) | WNS no worse than -62 ps | no failing endpoint (not read separately in the sixth pass, whose worst endpoint is on `core_clk` at -3.1 ps) | fifth pass | met |
-| Clock skew after the tree (SS, propagated, placement parasitics) | about 60 ps for `core_clk`, 40 ps for `host_clk` | `core_clk` registers 540 to 594 ps (53.5 ps), gated registers 552 to 593 ps, SRAMs 521 to 572 ps, ahead of them by design; `host_clk` 138 to 152 ps (14.0 ps) | sixth pass, `flow/clock_report.tcl` | met at this stage (the fifth pass had 103 ps) |
-| Clock slew after the tree (SS, placement parasitics) | sign-off's 60 ps at TT | at most 51.8 ps at SS on every register and SRAM clock pin, after 7 leaf buffers were copied | sixth pass | met at this stage |
-| Hold after the tree stage (SS and FF, placement parasitics) | no endpoint, no bound hit | 0 endpoints (+3.8 ps) after 394 hold buffers, repair ended on its own; setup then +0.07 ps with no failing endpoint | tenth pass, `35ff282` (`runs/14_global_route_repair.rst`) | met at this stage |
+| Clock skew after the tree (SS, propagated, placement parasitics) | about 60 ps for `core_clk`, 40 ps for `host_clk` | `core_clk` registers 546.6 to 600.2 ps (53.6 ps), gated registers 544.6 to 601.9 ps, SRAMs 519.2 to 567.3 ps, ahead of them by design; `host_clk` 137.7 to 153.3 ps (15.6 ps) | eleventh pass, `8bacd49`, `flow/clock_report.tcl` | met at this stage |
+| Clock slew after the tree (SS, placement parasitics) | sign-off's 60 ps at TT | at most 57.6 ps at SS on every register and SRAM clock pin, after 12 leaf drivers were copied | eleventh pass | met at this stage |
+| Hold and setup after the tree stage (SS and FF, placement parasitics) | no endpoint, no bound hit | hold 0 endpoints (+4.66 ps) after 4,384 hold buffers, most of them on the storage port's registers; setup -0.30 ps on 3 endpoints. The tenth pass met both with 394 hold buffers | eleventh pass, `8bacd49` (`runs/18_eleventh_pass.rst`); tenth pass, `35ff282` | hold met, setup 0.3 ps short |
 | Global routing | no overflow | none after 29 of 30 passes (1,118 after five, 191 after ten, 53 after fifteen, 11 after twenty, 3 after 25); the fifth pass did not converge, and the ninth, with the read gates fixed, stalled at 416 to 455 tracks after fifteen and twenty passes | sixth pass; `runs/13_ninth_pass.rst` | met on the sixth pass's flow |
 | Timing on the global route (SS) | setup and hold nearly met before detailed routing | no overflow after 17 passes; before repair setup -631.3 ps, hold -91.8 ps on 1,356 endpoints, registers 575 to 740 ps; at the stage's end setup -83.1 ps (TNS -3.7 ns), hold -50.0 ps after legalization and the incremental route, registers 572 to 720 ps | tenth pass, `35ff282` with the hook files of `b5b7433`, `runs/14_global_route_repair.rst` | open; taken to detailed routing; the hold misses come from clock nets that the route lengthened (`runs/16_tenth_pass_route_end.rst`) |
 | Detailed routing | to the router's own end, no iteration cap | at twelve threads 180,748 violations after the first iteration (53 minutes), 55,773 after the third, 176 after the eleventh and 1 from the sixteenth on, a short to VDD on M3 that the router did not clear through its 52nd iteration; peak 47.8 GB; not ended when this commit was made | tenth pass, `runs/16_tenth_pass_route_end.rst` | open |
