@@ -78,6 +78,10 @@ retiming has not been through the flow yet.
      - tenth pass: +0.07 ps, +3.8 ps with 394 hold buffers
      - -0.30 ps (3 endpoints), +4.66 ps with 4,384 hold buffers
      - failed in detailed placement (DPL-0036) after 4,177 hold buffers
+   * - Global route
+     - tenth pass: no overflow after 17 passes
+     - 50 tracks over capacity after 30 passes (GRT-0116)
+     - not reached
    * - ``core_clk`` registers after the tree
      - tenth pass: 541.0 to 601.9 ps
      - 546.6 to 600.2 ps (53.6 ps)
@@ -122,9 +126,40 @@ record-buffer bank 1::
 Before repair it read setup -194.1 ps and hold -85.6 ps on 3,268 endpoints,
 with its registers at 554.3 to 603.3 ps. The stage wrote no database.
 
-Stage times of the base at eight threads: synthesis 6 minutes, floorplan 2,
-global placement 6, resizing 7, detailed placement with repair 14, and the
-tree stage 19.
+Global route
+------------
 
-Not run yet at this commit: the global-route stage, detailed routing, the ECO
-and sign-off.
+The base's global route did not converge. Its overflow fell from 613 tracks
+after five passes to 142, 86, 73, 40 and 30 after 10, 15, 20, 25 and 30, and
+the stage stopped with 50 tracks over capacity after its 30 passes, in 76
+minutes. The tenth pass's route had ended without overflow after 17::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1281306        789057           61.58%             1 /  0 / 10
+   M3             1819321       1115178           61.30%             0 /  2 /  7
+   M4             1411839        844666           59.83%             2 /  0 / 17
+   M6             1367714        563900           41.23%             1 /  0 / 14
+   Total          9055882       4240829           46.83%             4 /  3 / 50
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The gcells over capacity are few and scattered (``flow/congestion.py`` from
+the last report; macros lilac, keep-out red, gcells over capacity yellow to
+red). They lie along the keep-out's west edge, in the channel between the two
+record-buffer groups north of it, and at the north-west corner of the
+lookup row, where the record buffer's and the packer's logic sits:
+
+.. image:: congestion_eleventh_pass.png
+
+Against the tenth pass, this netlist has the resend's logic in those units
+and 4,384 hold buffers against 394, so both add wires where the route was
+already close. The stage wrote only ``5_1_grt-failed.odb``, so there is no
+timing on the global route of this pass.
+
+Stage times of the base at eight threads: synthesis 6 minutes, floorplan 2,
+global placement 6, resizing 7, detailed placement with repair 14, the
+tree stage 19, and the failed global route 85 with its pin access.
+
+Not run at this commit, since the global route failed: timing on the global
+route, detailed routing, the ECO and sign-off of either revision. The next
+pass starts from main with the retimed ``oldest`` and must first clear the
+storage port's hold buffers and the route's last 50 tracks.

@@ -424,11 +424,11 @@ give the figure.
      - about 2,224 more for the smallest change that reaches 1,000, 5,216 more in the record buffer with 512 entries
    * - Eleventh pass, base (``18_eleventh_pass.rst``)
      - ``8bacd49``
-     - tree stage, then the global route
+     - global route, stopped with 50 tracks of overflow after 30 passes (GRT-0116)
      - -50.8 after placement repair, -0.30 after the tree stage
      - -0.9 after placement repair
      - +4.66 ps after the tree stage, 4,384 hold buffers
-     - -
+     - 50 tracks after 30 passes
      - -
      - 157,847 cells after synthesis
    * - Eleventh pass, final (``18_eleventh_pass.rst``)
