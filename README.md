@@ -27,8 +27,13 @@ iterations. Later passes brought setup, hold and the clock tree into line at
 the tree stage and gave a global route without overflow, and the tenth pass's
 detailed route came down to one violation (`runs/16_tenth_pass_route_end.rst`)
 before its machine was replaced, so no routed database of the current design
-exists. The eleventh pass lays out the mended RTL of `8bacd49`
-(`runs/18_eleventh_pass.rst`).
+exists. The eleventh pass laid out the mended RTL of `8bacd49`
+(`runs/18_eleventh_pass.rst`). Its base met hold and came within 0.3 ps of
+setup after the tree stage, but its global route stopped with 50 tracks of
+overflow after 30 passes, and the final's tree stage failed in detailed
+placement after hold repair. Main has since retimed the record buffer's
+oldest-chunk register (`7dc4c9e`), which that pass found 50.8 ps short at
+placement.
 `signoff/pending` lists each miss.
 
 The final revision (array-index steps) exists as a specification, a model,
@@ -65,7 +70,7 @@ floorplan.
 | Clock skew after the tree (SS, propagated, placement parasitics) | about 60 ps for `core_clk`, 40 ps for `host_clk` | `core_clk` registers 546.6 to 600.2 ps (53.6 ps), gated registers 544.6 to 601.9 ps, SRAMs 519.2 to 567.3 ps, ahead of them by design; `host_clk` 137.7 to 153.3 ps (15.6 ps) | eleventh pass, `8bacd49`, `flow/clock_report.tcl` | met at this stage |
 | Clock slew after the tree (SS, placement parasitics) | sign-off's 60 ps at TT | at most 57.6 ps at SS on every register and SRAM clock pin, after 12 leaf drivers were copied | eleventh pass | met at this stage |
 | Hold and setup after the tree stage (SS and FF, placement parasitics) | no endpoint, no bound hit | hold 0 endpoints (+4.66 ps) after 4,384 hold buffers, most of them on the storage port's registers; setup -0.30 ps on 3 endpoints. The tenth pass met both with 394 hold buffers | eleventh pass, `8bacd49` (`runs/18_eleventh_pass.rst`); tenth pass, `35ff282` | hold met, setup 0.3 ps short |
-| Global routing | no overflow | none after 29 of 30 passes (1,118 after five, 191 after ten, 53 after fifteen, 11 after twenty, 3 after 25); the fifth pass did not converge, and the ninth, with the read gates fixed, stalled at 416 to 455 tracks after fifteen and twenty passes | sixth pass; `runs/13_ninth_pass.rst` | met on the sixth pass's flow |
+| Global routing | no overflow | none after 29 of 30 passes (1,118 after five, 191 after ten, 53 after fifteen, 11 after twenty, 3 after 25); the fifth pass did not converge, and the ninth, with the read gates fixed, stalled at 416 to 455 tracks after fifteen and twenty passes; the eleventh pass, on the mended RTL of `8bacd49`, stopped with 50 tracks after 30 passes (613, 142, 86, 73, 40 and 30 after 5 to 30) | sixth pass; `runs/13_ninth_pass.rst`; eleventh pass (`runs/18_eleventh_pass.rst`) | missed on the eleventh pass |
 | Timing on the global route (SS) | setup and hold nearly met before detailed routing | no overflow after 17 passes; before repair setup -631.3 ps, hold -91.8 ps on 1,356 endpoints, registers 575 to 740 ps; at the stage's end setup -83.1 ps (TNS -3.7 ns), hold -50.0 ps after legalization and the incremental route, registers 572 to 720 ps | tenth pass, `35ff282` with the hook files of `b5b7433`, `runs/14_global_route_repair.rst` | open; taken to detailed routing; the hold misses come from clock nets that the route lengthened (`runs/16_tenth_pass_route_end.rst`) |
 | Detailed routing | to the router's own end, no iteration cap | at twelve threads 180,748 violations after the first iteration (53 minutes), 55,773 after the third, 176 after the eleventh and 1 from the sixteenth on, a short to VDD on M3 that the router did not clear through its 52nd iteration; peak 47.8 GB; not ended when this commit was made | tenth pass, `runs/16_tenth_pass_route_end.rst` | open |
 | Utilization (specification's definition) | 50% | 50.7% at global placement of RTL `0fc4bb3` (23,755 um2 of scan netlist cells over 46,862 um2; sign-off's count 62.1%); 50.1% on the third pass's `6_final.odb` (RTL `80c1d2c`) | `make check-floorplan` on the eighth pass's `gpl.odb`, `7367b88` | met within the check's 1% (outline fixed at RTL freeze) |
