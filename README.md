@@ -154,6 +154,16 @@ seen to fail on its planted fault.
 
 Open, with the reasons in `signoff/pending` and the run records:
 
+- The eleventh pass, the first on the mended RTL (`8bacd49`), did not reach
+  detailed routing (`runs/18_eleventh_pass.rst`). Hold repair at its tree
+  stage put in 4,384 buffers against the tenth pass's 394, most of them on
+  the storage port's registers (`u_ingress.port_data`, -98.0 ps before
+  repair). Its global route then stopped with 50 tracks over capacity after
+  30 passes, scattered along the keep-out's west edge and in the channel
+  north of it. The final's tree stage failed in detailed placement after its
+  4,177 hold buffers (DPL-0036 at record-buffer bank 1). The next pass needs
+  the port's hold looked at first.
+
 - The global route ends without overflow after 29 passes, but those passes
   take some clock nets round the congested band west of and below bank 0.
   On the seventh pass's route, before repair, the registers spread over
