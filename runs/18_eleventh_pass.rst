@@ -108,10 +108,19 @@ drivers copied), and the SRAMs 519.2 to 567.3 ps, ahead of them by design.
 ``host_clk`` spreads over 15.6 ps. Clock slew is at most 57.6 ps at SS on
 placement parasitics.
 
-Most of the hold buffers go to the storage port's registers. Hold repair's
-worst endpoint is ``u_ingress.port_data[11]`` at -98.0 ps, and the first
-300 buffers all serve ``port_data`` bits and ``u_ingress.outstanding``, so the
-input ports' hold needs a look before the next pass.
+Hold repair's worst endpoint is ``u_ingress.port_data[11]`` at -98.0 ps, and
+its first 300 buffers serve the storage port's registers. Counted by the
+register that each buffer drives, in the tree stage's database, the largest
+shares are the egress FIFO's entries (751), the ingress FIFO's entries (453),
+the predicates' constants (307), the descriptor queue (230), the record
+buffer's SRAM stage (226) and the port registers (218). Most of these are
+clock-gated registers fed from registers on the ungated tree. At FF the
+storage port's input delay takes its reference from a predicate constant
+flop at 367.9 ps, while ``port_data[11]`` is clocked at 440.0 ps, so the port
+needs about 72 ps of hold delay. The reference is the register nearest the
+mean arrival when ``flow/clock_repair.tcl`` reads the constraints, before the
+slot buffers, the leaf copies and the balance step move the latencies, so
+that order needs a look before the next pass.
 
 The final revision's tree stage failed. Its hold repair inserted 4,177
 buffers (worst -85.6 ps, again at ``u_ingress.port_data``), and the detailed
