@@ -56,8 +56,23 @@ the retimed RTL, whose bench matches the earlier one in every figure. A
 synthesis of ``jpf_recbuf`` alone, timed with ideal clocks at SS, puts the
 register-to-register slack into ``oldest`` at +308.4 ps, from -88.8 ps,
 for 13 more flops. A run without the two holds passed the reset runs too, so
-the holds are a margin that the bench does not show to be needed. That
-retiming has not been through the flow yet.
+the holds are a margin that the bench does not show to be needed. 
+
+We placed the retimed RTL too (``make grt`` from a clone of ``eacb4a2``).
+Its worst endpoints after detailed placement and repair moved to the packer,
+where ``token_read`` and the window's ``records`` take their next values from
+the scheduler's ``cursor``, and the worst slack is lower than before::
+
+   u_pack.token_read[31]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L)  867.49  943.89  -76.40 (VIOLATED)
+   u_pack.records[1][13]$_DFFE_PP_/D (SDFHx2_ASAP7_75t_SL)  880.74  946.22  -65.48 (VIOLATED)
+   tns max -1015.90
+   wns max -76.40
+
+So the retiming removed the ``oldest`` paths but did not improve the worst
+slack at placement, which moves by tens of picoseconds between netlists here.
+The base's tree stage took this pass's -50.8 ps to -0.30 ps, and we expect
+the same stage to absorb most of the -76.4 ps, but that run had not ended
+when this record was written.
 
 .. list-table::
    :header-rows: 1
@@ -78,6 +93,10 @@ retiming has not been through the flow yet.
      - tenth pass: +0.07 ps, +3.8 ps with 394 hold buffers
      - -0.30 ps (3 endpoints), +4.66 ps with 4,384 hold buffers
      - failed in detailed placement (DPL-0036) after 4,177 hold buffers
+   * - Setup after placement repair, retimed RTL (``eacb4a2``)
+     - -
+     - -76.4 ps (TNS -1.0 ns, 40 endpoints), worst at ``u_pack.token_read``
+     - not run
    * - Global route
      - tenth pass: no overflow after 17 passes
      - 50 tracks over capacity after 30 passes (GRT-0116)
