@@ -70,9 +70,20 @@ the scheduler's ``cursor``, and the worst slack is lower than before::
 
 So the retiming removed the ``oldest`` paths but did not improve the worst
 slack at placement, which moves by tens of picoseconds between netlists here.
-The base's tree stage took this pass's -50.8 ps to -0.30 ps, and we expect
-the same stage to absorb most of the -76.4 ps, but that run had not ended
-when this record was written.
+Its tree stage started at setup -120.7 ps and hold -115.8 ps on 5,064
+endpoints, and ended at setup -53.8 ps on 24 endpoints (TNS -0.47 ns) and
+hold +4.11 ps with only 212 hold buffers. Its gated registers ended 100.7 ps
+apart (612.7 to 713.4 ps) against 57.3 ps in the first run, so the same flow
+gives clock trees that differ by tens of picoseconds between these two
+netlists, and the count of hold buffers with them::
+
+   [INFO FLW-0406] hold endpoints 4184, setup endpoints 758 before repair
+   [INFO RSZ-0032] Inserted 212 hold buffers.
+   wns max -53.80
+   worst slack min 4.11
+   [INFO FLW-0407] hold endpoints 0, setup endpoints 24 after repair
+
+Its global route had not ended when this record was written.
 
 .. list-table::
    :header-rows: 1
@@ -96,6 +107,10 @@ when this record was written.
    * - Setup after placement repair, retimed RTL (``eacb4a2``)
      - -
      - -76.4 ps (TNS -1.0 ns, 40 endpoints), worst at ``u_pack.token_read``
+     - not run
+   * - Tree stage after repair, retimed RTL
+     - -
+     - setup -53.8 ps (24 endpoints), hold +4.11 ps with 212 hold buffers
      - not run
    * - Global route
      - tenth pass: no overflow after 17 passes
