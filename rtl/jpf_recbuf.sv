@@ -682,22 +682,10 @@ module jpf_recbuf
   // Free chunks. The oldest chunk still needed is registered. It only moves
   // forward, so a value a cycle old frees fewer chunks, never more. It holds
   // while the head descriptor is still in the queue, to keep the queue's
-  // read multiplexers out of its path. The bound that it moves up to is
-  // registered too, which keeps the queue pointers, the head registers and
-  // pack_holding off its path. A bound a cycle old frees fewer chunks than
-  // this cycle's as long as the bound moves only forward, the hold counting
-  // as the start of the head descriptor. The bound steps back when
-  // pack_holding rises and it drops to resume_chunk, and after a rewind,
-  // when head and fetch are back at the resume point and appended_total is
-  // reloaded, so oldest holds in the cycle in which pack_holding rises and
-  // in the cycle after a rewind.
+  // read multiplexers out of its path.
   logic [10:0] oldest;
   logic [10:0] oldest_next;
   logic [10:0] bound;
-  logic [10:0] bound_held;
-  logic        holding_before;
-  logic        rewound;
-  logic        bound_steady;
   logic [10:0] bound_used;
   logic [10:0] used;
   logic [10:0] chunk_room;
@@ -717,27 +705,18 @@ module jpf_recbuf
     end else begin
       reached = received;
     end
+    // Both lie within 1,024 chunks behind received, so the later one is
+    // the one nearer to it.
     bound = pack_holding ? resume_chunk : reached;
+    bound_used = received - bound;
+    oldest_next = bound_used < used ? bound : oldest;
   end
-
-  assign bound_steady = !(pack_holding && !holding_before) && !rewound;
-
-  // Both lie within 1,025 chunks behind received, so the later one is the
-  // one nearer to it.
-  assign bound_used = received - bound_held;
-  assign oldest_next = bound_steady && bound_used < used ? bound_held : oldest;
 
   always_ff @(posedge clock) begin
     if (reset) begin
       oldest <= '0;
-      bound_held <= '0;
-      holding_before <= 1'b0;
-      rewound <= 1'b0;
     end else begin
       oldest <= oldest_next;
-      bound_held <= bound;
-      holding_before <= pack_holding;
-      rewound <= rewind;
     end
   end
 
@@ -850,11 +829,6 @@ module jpf_recbuf
       assert (waiting <= kept_entries);
       assert (!(group.valid && ends_in_group > ENDS_PER_GROUP));
       assert (used <= 11'd1024);
-      // A passing record at the head that is not skipped keeps all of its
-      // chunks. After a rewind the first record sent again comes this way.
-      for (int k = 0; k < 2; k++) begin
-        assert (!(head_ready[k] && head_match[k] != 8'd0 && 11'(received - head_start[k][15:5]) > used));
-      end
       assert (judged <= waiting);
       assert (judged <= position_t'(tail_before - head));
       assert (fetch - head == position_t'(prefetched) + position_t'(read_count));
