@@ -85,6 +85,15 @@ netlists, and the count of hold buffers with them::
 
 Its global route had not ended when this record was written.
 
+The retiming also added 13 flops and about 70 cells, which took the globally
+placed base in ``make ci`` to 23,919 um2 of scan netlist cells, 51.0% by the
+specification's measure, and the floorplan check failed::
+
+   FAIL  utilization            51.0% by the specification (23919 um2 of scan netlist cells over 46862 um2), target 50%
+
+Since it bought no slack at placement either, we reverted it (``e30b716``),
+and main's RTL is again that of ``8bacd49``.
+
 .. list-table::
    :header-rows: 1
 

@@ -31,9 +31,10 @@ exists. The eleventh pass laid out the mended RTL of `8bacd49`
 (`runs/18_eleventh_pass.rst`). Its base met hold and came within 0.3 ps of
 setup after the tree stage, but its global route stopped with 50 tracks of
 overflow after 30 passes, and the final's tree stage failed in detailed
-placement after hold repair. Main has since retimed the record buffer's
-oldest-chunk register (`7dc4c9e`), which that pass found 50.8 ps short at
-placement.
+placement after hold repair. Main's RTL is that pass's. A retiming of the
+record buffer's oldest-chunk register (`7dc4c9e`) was reverted (`e30b716`),
+because it put the scan netlist at 51.0% of the outline, over the floorplan
+check's limit, and placed no better.
 `signoff/pending` lists each miss.
 
 The final revision (array-index steps) exists as a specification, a model,
@@ -65,7 +66,7 @@ floorplan.
 | Record pairs rate case (two short records a chunk after a 100-chunk record) | at least 999 | 828 over rounds 16 to 23 (902 before the host-reset resend) | bench's `record_pairs` run, `8bacd49` (`aedbd46` before); trials in `runs/17_record_pairs.rst` | open (listed); three attempts missed it within the outline |
 | Bench, coverage, mutants | every run passes; 90% of lines and branches; 85% of 30 and 70% of 20 | 14 of 16 bench items, the listed backlog and record-pairs runs failing; coverage and mutants cannot run while they fail. On a copy of `26ed57f` whose two listed runs only print their figures they read 100% of lines (2,106) and 99.9% of branches (706 of 707), and 100% and 95% (19 of 20) of mutants | same run | open |
 | Cells | about 50,000 planned; sign-off's bar 150,000 without buffers and ties (1.5 times its ceiling of 100,000) | 157,847 after flow synthesis, `NUM_PREDICATES` = 12; 140,636 as sign-off counts them | `make synth` and `signoff run --only size` on `8bacd49` | met by sign-off's count; about three times the estimate |
-| Setup at placement, `core_clk` (SS) | WNS no worse than -47 ps | -50.8 ps (TNS -0.9 ns, 68 endpoints) after detailed placement and setup repair, from -383.1 ps before repair, worst at the record buffer's `oldest` after the host-reset resend; the retimed RTL of `eacb4a2` placed at -76.4 ps, worst at the packer's `token_read`; -3.1 ps on the sixth pass's RTL | eleventh pass, `8bacd49` and `eacb4a2` (`runs/18_eleventh_pass.rst`) | missed |
+| Setup at placement, `core_clk` (SS) | WNS no worse than -47 ps | -50.8 ps (TNS -0.9 ns, 68 endpoints) after detailed placement and setup repair, from -383.1 ps before repair, worst at the record buffer's `oldest` after the host-reset resend; the retimed RTL of `eacb4a2`, since reverted, placed at -76.4 ps, worst at the packer's `token_read`; -3.1 ps on the sixth pass's RTL | eleventh pass, `8bacd49` and `eacb4a2` (`runs/18_eleventh_pass.rst`) | missed |
 | Setup at placement, `host_clk` (SS) | WNS no worse than -62 ps | no failing endpoint (not read separately in the sixth pass, whose worst endpoint is on `core_clk` at -3.1 ps) | fifth pass | met |
 | Clock skew after the tree (SS, propagated, placement parasitics) | about 60 ps for `core_clk`, 40 ps for `host_clk` | `core_clk` registers 546.6 to 600.2 ps (53.6 ps), gated registers 544.6 to 601.9 ps, SRAMs 519.2 to 567.3 ps, ahead of them by design; `host_clk` 137.7 to 153.3 ps (15.6 ps) | eleventh pass, `8bacd49`, `flow/clock_report.tcl` | met at this stage |
 | Clock slew after the tree (SS, placement parasitics) | sign-off's 60 ps at TT | at most 57.6 ps at SS on every register and SRAM clock pin, after 12 leaf drivers were copied | eleventh pass | met at this stage |
