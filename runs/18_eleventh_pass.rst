@@ -94,6 +94,18 @@ specification's measure, and the floorplan check failed::
 Since it bought no slack at placement either, we reverted it (``e30b716``),
 and main's RTL is again that of ``8bacd49``.
 
+The final revision on the retimed RTL placed at -45.7 ps, and its tree stage
+failed as before, after 3,818 hold buffers, this time at the SRAM stage
+registers of record-buffer banks 0 and 1::
+
+   [INFO RSZ-0032] Inserted 3818 hold buffers.
+   [INFO DPL-0035]  u_recbuf.bank\[0\].u_sram.stage_address\[4\]$_DFF_P_
+   [INFO DPL-0035]  u_recbuf.bank\[1\].u_sram.stage_address\[6\]$_DFF_P_
+   [ERROR DPL-0036] Detailed placement failed.
+
+So the final's tree stage fails on both netlists in the same corner, and the
+next pass needs room for hold buffers there, or fewer of them.
+
 .. list-table::
    :header-rows: 1
 
