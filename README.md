@@ -298,8 +298,8 @@ Open, with the reasons in `signoff/pending` and the run records:
   28 minutes (1,705 s) from `ba06cf7` beside the ninth pass, 31 minutes
   (1,885 s) from `2033ebf` beside the tenth pass's global route, and
   24 minutes (1,432 s) from `4a1dcfb` beside the tenth pass's detailed
-  route, against 53 minutes for `6932ba5`. The later commits change
-  documents only.
+  route, 23 minutes (1,356 s) from `048233f` and 20 minutes (1,177 s) from
+  `700d5b5` beside the eleventh pass, against 53 minutes for `6932ba5`.
 
 ## Layout of the repository
 
