@@ -249,9 +249,10 @@ Record bytes (``out_kind`` 0)
    vectors in byte order, with zeros past the last. A beat leaves with fewer
    than 32 bytes only when no later record byte can follow it yet: the engine
    is idle with no record open and no verdict pending, or a status beat or a
-   flush follows. Beat boundaries otherwise depend on timing, so a testbench
-   compares the byte stream, the end positions and the match vectors rather
-   than the beats.
+   flush follows, or the record buffer is nearly full (fewer than 32 chunks
+   free, or more than 188 of its 256 descriptor entries in use). Beat
+   boundaries otherwise depend on timing, so a testbench compares the byte
+   stream, the end positions and the match vectors rather than the beats.
 
 Status (``out_kind`` 1)
    Sent for each status request, after every record that ended before the
