@@ -570,7 +570,7 @@ module jpf_pack
   logic [4:0]   partial_fill;
   logic [31:0]  partial_end;
   logic [7:0]   partial_match [16];
-  logic [3:0]   partial_ends;
+  logic [4:0]   partial_ends;
 
   logic [511:0] window;
   logic [63:0]  window_end;
@@ -596,9 +596,9 @@ module jpf_pack
 
   always_comb begin
     for (int i = 0; i < 16; i++) begin
-      if (first_in_beat && 4'(i) == partial_ends) begin
+      if (first_in_beat && 5'(i) == partial_ends) begin
         beat_match[i] = piece_first_record_match;
-      end else if (second_in_beat && 4'(i) == partial_ends + 4'(first_in_beat)) begin
+      end else if (second_in_beat && 5'(i) == partial_ends + 5'(first_in_beat)) begin
         beat_match[i] = piece_second_record_match;
       end else begin
         beat_match[i] = partial_match[i];
@@ -619,17 +619,17 @@ module jpf_pack
   always_ff @(posedge clock) begin
     if (reset || host_cleared) begin
       partial_fill <= 5'd0;
-      partial_ends <= 4'd0;
+      partial_ends <= 5'd0;
     end else if (piece_valid && !piece_status) begin
       if (full_beat) begin
         partial_fill <= 5'(total - 6'd32);
-        partial_ends <= 4'(piece_first_ends && first_position[5]) + 4'(piece_second_ends && second_position[5]);
+        partial_ends <= 5'(piece_first_ends && first_position[5]) + 5'(piece_second_ends && second_position[5]);
       end else if (piece_flush) begin
         partial_fill <= 5'd0;
-        partial_ends <= 4'd0;
+        partial_ends <= 5'd0;
       end else begin
         partial_fill <= 5'(total);
-        partial_ends <= partial_ends + 4'(first_in_beat) + 4'(second_in_beat);
+        partial_ends <= partial_ends + 5'(first_in_beat) + 5'(second_in_beat);
       end
     end
   end
@@ -705,7 +705,7 @@ module jpf_pack
   logic       status_waiting;
 
   assign beat_inside = full_beat && !window_end[31];
-  assign write_starts = bytes_out ? 5'(partial_ends) + 5'(first_in_beat) + 5'(second_in_beat)
+  assign write_starts = bytes_out ? partial_ends + 5'(first_in_beat) + 5'(second_in_beat)
                                     + 5'(beat_inside) - 5'(accepted_inside)
                                   : 5'd0;
 

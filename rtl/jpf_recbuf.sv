@@ -561,6 +561,8 @@ module jpf_recbuf
   // record before it, and a new candidate is taken at once. Neither moves
   // while records are skipped, since head and appended_total then disagree,
   // nor while a status beat is on its way, so that a rewind never passes it.
+  // A rewind moves the head back to the resume point, so the candidate,
+  // taken from a later head, is set back there too.
   logic [8:0]  candidate_lead;
 
   assign candidate_lead = taken_total - candidate_ordinal;
@@ -573,7 +575,11 @@ module jpf_recbuf
       resume <= '0;
       resume_ordinal <= '0;
       resume_chunk <= '0;
-    end else if (!rewind && !sent_valid && skip_left == '0 && !candidate_lead[8]) begin
+    end else if (rewind) begin
+      candidate <= resume;
+      candidate_ordinal <= resume_ordinal;
+      candidate_chunk <= resume_chunk;
+    end else if (!sent_valid && skip_left == '0 && !candidate_lead[8]) begin
       candidate <= head;
       candidate_ordinal <= appended_total;
       candidate_chunk <= reached;
