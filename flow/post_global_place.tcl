@@ -15,4 +15,17 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 utl::info FLW 305 "$released queue array cells released after global placement"
 
+# Channel blockages removed
+# Detailed placement takes a partial blockage as a full one and could not
+# place the 610 cells that global placement left in the north channels, so
+# the blockages serve global placement alone.
+set removed_blockages 0
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+    incr removed_blockages
+  }
+}
+utl::info FLW 308 "$removed_blockages partial blockages removed after global placement"
+
 source flow/scan_stitch.tcl

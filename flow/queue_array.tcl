@@ -158,3 +158,28 @@ foreach bank {0 1} {
   }
   utl::info FLW 304 "queue bank $bank: $placed cells in [expr {$array_width / double($dbu)}] x [expr {$array_height / double($dbu)}] um from ([expr {[lindex $columns 0] / double($dbu)}], [expr {($top($bank) - $array_height) / double($dbu)}]) um"
 }
+
+# Room in the north channels
+# The channels between neighbouring record-buffer macros on the north edge
+# are about 5 um wide inside the halos, and both macros' data pins face them.
+# Filled at global placement, they had no room left for the tree stage's hold
+# cells, which then landed across a macro from their registers. Each such
+# channel is kept at half density.
+set north_banks {}
+foreach inst [$block getInsts] {
+  if {[string match {u_recbuf.bank*u_macro} [$inst getName]]} {
+    lappend north_banks [list [[$inst getBBox] xMin] [[$inst getBBox] xMax] [[$inst getBBox] yMin] [[$inst getBBox] yMax]]
+  }
+}
+set north_banks [lsort -integer -index 0 $north_banks]
+set channels 0
+for {set i 1} {$i < [llength $north_banks]} {incr i} {
+  lassign [lindex $north_banks [expr {$i - 1}]] west_x0 west_x1 west_y0 west_y1
+  lassign [lindex $north_banks $i] east_x0 east_x1 east_y0 east_y1
+  set gap [expr {$east_x0 - $west_x1}]
+  if {$gap <= 0 || $gap > 12 * $dbu} continue
+  set blockage [odb::dbBlockage_create $block $west_x1 $west_y0 $east_x0 $west_y1]
+  $blockage setMaxDensity 50
+  incr channels
+}
+utl::info FLW 307 "$channels north channels kept at half density"
