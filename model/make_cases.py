@@ -33,6 +33,9 @@ HOST_CUT_ROUNDS = 10
 # Seed of the transition holding register cases
 TRANSITION_HOLD_SEED = 0x0BADF00D
 
+# Chunks of sixteen two-byte records after the longest record
+RECORD_ENDS_CHUNKS = 30
+
 
 class Raw:
     """A literal that goes into the stream as it stands."""
@@ -1558,6 +1561,29 @@ def case_descriptors():
     return beats, check
 
 
+def case_record_ends():
+    # A passing record of 32,767 bytes leaves 31 bytes in the partly filled
+    # beat, and each record of the chunks of sixteen two-byte records after
+    # it adds two. Seven pairs of them end sixteen records in that beat
+    # before it fills, and so does every later seventh pair.
+    length = 1024 * jpf.CHUNK_BYTES - 1
+    configuration = jpf.Configuration({0: [[]]})
+    stream = Stream()
+    stream.config(configuration.beats())
+    stream.raw('{"a":"' + "x" * (length - 8) + '"}\n')
+    assert stream.position == 1024 * jpf.CHUNK_BYTES
+    for chunk in range(RECORD_ENDS_CHUNKS):
+        stream.raw("{}" * 16)
+    stream.status()
+    beats = stream.finish()
+
+    def check(result):
+        assert verdict_count(result, "passed") == 1 + 16 * RECORD_ENDS_CHUNKS
+        assert len(result.record_bytes) == length + 32 * RECORD_ENDS_CHUNKS
+        return "%d records" % len(result.records)
+    return beats, check
+
+
 def framing_configuration():
     return jpf.Configuration(
         {0: [[]], 1: [["a"]], 2: [["*", "b"]], 3: [["a", "b"]]},
@@ -1677,6 +1703,7 @@ CASE_BUILDERS = {
     "hash_seed": case_hash_seed,
     "host_cut": case_host_cut,
     "nesting": case_nesting,
+    "record_ends": case_record_ends,
     "record_pairs": case_record_pairs,
     "recovery": case_recovery,
     "recovery_again": case_recovery_again,

@@ -92,6 +92,9 @@ module jpf_tb;
   localparam int HOST_CUT_ROUNDS = 10;
   localparam int MID_TRAFFIC_RESETS = 40;
 
+  // Longest wait for an input credit in the record_ends test
+  localparam int INPUT_STALL_LIMIT = 4000;
+
   real     core_period_ns;
   string   test;
   int      seed;
@@ -527,6 +530,9 @@ module jpf_tb;
         end
       endcase
     end
+    core_reset(RESET_MIN_NS);
+    core_cycles(12);
+    run_record_ends();
   endtask
 
   // Long records with one short record a chunk, alone in its run
@@ -553,6 +559,36 @@ module jpf_tb;
     report_rate("record_pairs_chunks_per_kcycle", "record pairs, rounds 16 to 23",
                 storage.part_chunks[1], storage.part_first_cycle[1], storage.part_last_cycle[1]);
     named_check("record_pairs_at_full_rate", errors_start);
+  endtask
+
+  // Sixteen record ends in a partly filled beat: a passing record of 32,767
+  // bytes leaves 31 bytes in the beat, and chunks of sixteen two-byte records
+  // follow at full rate. The input waits about 1,450 cycles while the long
+  // record fills the record buffer, and must then take every chunk.
+  task automatic run_record_ends();
+    int errors_start;
+    int stalled;
+    int longest;
+    errors_start = total_errors();
+    full_rate();
+    start_case("record_ends");
+    stalled = 0;
+    longest = 0;
+    while (!storage.finished() && stalled < INPUT_STALL_LIMIT) begin
+      @(posedge core_clk);
+      stalled = storage.credits == 0 ? stalled + 1 : 0;
+      longest = stalled > longest ? stalled : longest;
+    end
+    if (!storage.finished()) begin
+      fail($sformatf("record_ends: no input credit for %0d core cycles, input stopped at chunk %0d of %0d with %0d of %0d record bytes at the host",
+                     stalled, storage.chunks, data_chunk_total(), fabric.byte_position, fabric.byte_total));
+      storage.stop();
+    end
+    else begin
+      $display("record_ends: longest input stall %0d core cycles", longest);
+      drain("record_ends");
+    end
+    named_check("sixteen_record_ends_in_a_partial_beat", errors_start);
   endtask
 
   // The transition row's holding register is zero after a core reset, so a
@@ -967,6 +1003,15 @@ module jpf_tb;
     return -1;
   endfunction
 
+  function automatic int data_chunk_total();
+    int count;
+    count = 0;
+    for (int i = 0; i < storage.beat_total; i++) begin
+      count += storage.beat_kind(i) == 2'd0 ? 1 : 0;
+    end
+    return count;
+  endfunction
+
   // One status request after the case, in which the fabric checks host_cut
   // against the records that the host resets cut.
   task automatic request_status(input string name);
@@ -1253,6 +1298,7 @@ module jpf_tb;
         "rate":             run_rate();
         "backlog":          run_backlog();
         "record_pairs":     run_record_pairs();
+        "record_ends":      run_record_ends();
         "functional":       run_functional();
         "transition_hold":  run_transition_hold();
         "backpressure":     run_backpressure();
