@@ -13,7 +13,7 @@
    string reset_cases      [] = '{"basic", "hash_seed", "values", "dense", "config_traffic"};
    string sweep_case = "basic";
    string sweep_registers_case = "sweep";
-@@ -524,6 +526,10 @@
+@@ -527,6 +529,10 @@
                        storage.part_chunks[1], storage.part_first_cycle[1], storage.part_last_cycle[1]);
            named_check("backlog_half_filled_chunks", errors_start);
          end
@@ -24,7 +24,7 @@
          default: begin
            report_figure({rate_cases[i], "_chunks_per_kcycle"}, rate_cases[i]);
            named_check(rate_cases[i], errors_start);
-@@ -670,6 +676,15 @@
+@@ -673,6 +679,15 @@
            named_check("state_stack_at_every_depth", errors_start);
            named_check("record_ends_in_flushed_beats", errors_start);
          end

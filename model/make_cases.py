@@ -36,6 +36,9 @@ TRANSITION_HOLD_SEED = 0x0BADF00D
 # Chunks of sixteen two-byte records after the longest record
 RECORD_ENDS_CHUNKS = 30
 
+# Chunks of one failing record each in the resume_rewind case
+RESUME_REWIND_CHUNKS = 96
+
 
 class Raw:
     """A literal that goes into the stream as it stands."""
@@ -1484,6 +1487,30 @@ def case_host_cut():
     return beats, check
 
 
+def case_resume_rewind():
+    # One failing record a chunk, so that no record passes after the core
+    # reset and the head of the descriptor queue moves in almost every cycle,
+    # then passing records around two status requests. The bench sweeps a
+    # host reset through the failing records.
+    stream = Stream()
+    stream.config(recovery_configuration().beats())
+    for chunk in range(RESUME_REWIND_CHUNKS):
+        stream.raw('{"b":%d}\n' % chunk)
+        stream.align()
+    stream.status()
+    for index in range(8):
+        stream.raw('{"a":"%d%s"}\n' % (index, "x" * (10 * index)))
+    stream.align()
+    stream.status()
+    beats = stream.finish()
+
+    def check(result):
+        assert verdict_count(result, "failed") == RESUME_REWIND_CHUNKS
+        assert verdict_count(result, "passed") == 8
+        assert len(result.status) == 2
+    return beats, check
+
+
 def transition_hold_configuration():
     # Key "a" in class 5, every transition row zero, and state 1 of automaton
     # 0 accepting, so only a row that steps automaton 0 lets a record pass.
@@ -1709,6 +1736,7 @@ CASE_BUILDERS = {
     "recovery_again": case_recovery_again,
     "short_records": case_short_records,
     "status_limit": case_status_limit,
+    "resume_rewind": case_resume_rewind,
     "sweep": case_sweep,
     "transition_hold": case_transition_hold,
     "transition_hold_reset": case_transition_hold_reset,

@@ -95,6 +95,9 @@ module jpf_tb;
   // Longest wait for an input credit in the record_ends test
   localparam int INPUT_STALL_LIMIT = 4000;
 
+  // Core cycles over which the resume_rewind test sweeps its host reset
+  localparam int RESUME_REWIND_OFFSETS = 16;
+
   real     core_period_ns;
   string   test;
   int      seed;
@@ -1107,6 +1110,7 @@ module jpf_tb;
 
     run_host_cut();
     run_host_resets_in_traffic();
+    run_resume_rewind();
   endtask
 
   task automatic next_recovery_case();
@@ -1211,6 +1215,29 @@ module jpf_tb;
     named_check("host_cut_over_resets_in_traffic", errors_start, resets == MID_TRAFFIC_RESETS);
   endtask
 
+  // Host resets while no record has passed since the core reset and one
+  // failing record ends in every chunk, so that the head of the descriptor
+  // queue moves in almost every cycle and the rewind follows a move of it.
+  // The reset falls in each core cycle of a window from chunk 40 on. The
+  // record buffer's assertion checks that the resume point never passes the
+  // head, and the fabric checks the records and status beats that follow.
+  task automatic run_resume_rewind();
+    int errors_start;
+    realtime taken;
+    errors_start = total_errors();
+    for (int offset = 0; offset < RESUME_REWIND_OFFSETS; offset++) begin
+      core_reset(RESET_MIN_NS);
+      core_cycles(12);
+      full_rate();
+      start_case("resume_rewind");
+      wait_taken(data_beat_index(40), taken);
+      wait_until(taken + offset * core_period_ns);
+      host_reset(RESET_MIN_NS);
+      drain("resume_rewind", 40);
+    end
+    named_check("resume_point_after_rewind", errors_start);
+  endtask
+
   // Reset carried across the egress FIFO: the reset is asserted in each core
   // cycle of the window in which a record beat passes from the record buffer
   // to the host port. The window is found by a first pass without reset.
@@ -1307,6 +1334,7 @@ module jpf_tb;
         "host_recovery":    run_host_recovery();
         "both_resets":      run_both_resets();
         "reset_sweep":      run_reset_sweep();
+        "resume_rewind":    run_resume_rewind();
         default:            fail({"unknown test ", test});
       endcase
     end
