@@ -33,6 +33,12 @@ HOST_CUT_ROUNDS = 10
 # Seed of the transition holding register cases
 TRANSITION_HOLD_SEED = 0x0BADF00D
 
+# Chunks of sixteen two-byte records after the longest record
+RECORD_ENDS_CHUNKS = 30
+
+# Chunks of one failing record each in the resume_rewind case
+RESUME_REWIND_CHUNKS = 96
+
 
 class Raw:
     """A literal that goes into the stream as it stands."""
@@ -1481,6 +1487,30 @@ def case_host_cut():
     return beats, check
 
 
+def case_resume_rewind():
+    # One failing record a chunk, so that no record passes after the core
+    # reset and the head of the descriptor queue moves in almost every cycle,
+    # then passing records around two status requests. The bench sweeps a
+    # host reset through the failing records.
+    stream = Stream()
+    stream.config(recovery_configuration().beats())
+    for chunk in range(RESUME_REWIND_CHUNKS):
+        stream.raw('{"b":%d}\n' % chunk)
+        stream.align()
+    stream.status()
+    for index in range(8):
+        stream.raw('{"a":"%d%s"}\n' % (index, "x" * (10 * index)))
+    stream.align()
+    stream.status()
+    beats = stream.finish()
+
+    def check(result):
+        assert verdict_count(result, "failed") == RESUME_REWIND_CHUNKS
+        assert verdict_count(result, "passed") == 8
+        assert len(result.status) == 2
+    return beats, check
+
+
 def transition_hold_configuration():
     # Key "a" in class 5, every transition row zero, and state 1 of automaton
     # 0 accepting, so only a row that steps automaton 0 lets a record pass.
@@ -1554,6 +1584,29 @@ def case_descriptors():
 
     def check(result):
         assert verdict_count(result, "passed") == 40 * 16 + 8 * 10
+        return "%d records" % len(result.records)
+    return beats, check
+
+
+def case_record_ends():
+    # A passing record of 32,767 bytes leaves 31 bytes in the partly filled
+    # beat, and each record of the chunks of sixteen two-byte records after
+    # it adds two. Seven pairs of them end sixteen records in that beat
+    # before it fills, and so does every later seventh pair.
+    length = 1024 * jpf.CHUNK_BYTES - 1
+    configuration = jpf.Configuration({0: [[]]})
+    stream = Stream()
+    stream.config(configuration.beats())
+    stream.raw('{"a":"' + "x" * (length - 8) + '"}\n')
+    assert stream.position == 1024 * jpf.CHUNK_BYTES
+    for chunk in range(RECORD_ENDS_CHUNKS):
+        stream.raw("{}" * 16)
+    stream.status()
+    beats = stream.finish()
+
+    def check(result):
+        assert verdict_count(result, "passed") == 1 + 16 * RECORD_ENDS_CHUNKS
+        assert len(result.record_bytes) == length + 32 * RECORD_ENDS_CHUNKS
         return "%d records" % len(result.records)
     return beats, check
 
@@ -1677,11 +1730,13 @@ CASE_BUILDERS = {
     "hash_seed": case_hash_seed,
     "host_cut": case_host_cut,
     "nesting": case_nesting,
+    "record_ends": case_record_ends,
     "record_pairs": case_record_pairs,
     "recovery": case_recovery,
     "recovery_again": case_recovery_again,
     "short_records": case_short_records,
     "status_limit": case_status_limit,
+    "resume_rewind": case_resume_rewind,
     "sweep": case_sweep,
     "transition_hold": case_transition_hold,
     "transition_hold_reset": case_transition_hold_reset,
