@@ -440,6 +440,16 @@ chunks stay held, so the packer sends its partly filled beat from an empty
 window when fewer than 32 chunks are free or ``descriptors_low`` is set.
 Without that, a partly filled beat could wait for a record that cannot arrive.
 
+The resume point lies at or before the first passing record of which the
+fabric has taken no byte. It moves up through three candidates, which
+``jpf_recbuf`` takes from the queue head at least 12 entries apart. The
+oldest candidate becomes the resume point once the fabric has taken a byte of
+every passing record before it. Neither happens while records are skipped
+or a status beat is on its way, so that a rewind never passes the status
+beat. The resume point thus trails the fabric by one round trip through the
+packer, the egress FIFO and the host, plus up to the spacing, and the entries
+and chunks from there on stay in use.
+
 The queue must never overflow, although a chunk can end up to 16 records and
 the host may withhold its credits for as long as it likes. A group holds at
 most two record ends, because a record opens only at depth 0, where nothing
@@ -615,7 +625,8 @@ queue's 256. A packer that ends four records a cycle reaches 1,000 only with
 at least 312 queue entries, about 2,500 um2 more than the outline has room for
 (record pairs record). This case is a known miss too. Since the host-reset
 resend holds queue entries until the fabric has taken a byte of each record,
-it reads 828.
+it reads 852. The records on their way to the fabric hold about 30 entries
+while the packer sends the short records.
 
 The drop rule
 ^^^^^^^^^^^^^

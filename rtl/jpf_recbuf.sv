@@ -175,11 +175,8 @@ module jpf_recbuf
   position_t unread;
   position_t kept_entries;
 
-  // Resume point and its candidate, and the status sent last, kept below
+  // Resume point and its candidates, and the status sent last, kept below
   logic        sent_valid;
-  position_t   candidate;
-  logic [8:0]  candidate_ordinal;
-  logic [10:0] candidate_chunk;
   position_t   resume;
   logic [8:0]  resume_ordinal;
   logic [10:0] resume_chunk;
@@ -556,36 +553,87 @@ module jpf_recbuf
 
   // Resume point: the queue position that a host reset rewinds to, the
   // count of passing records before it, and the oldest chunk that a record
-  // from there on can touch. A candidate taken from the head moves up to be
-  // the resume point once the fabric has taken a byte of every passing
-  // record before it, and a new candidate is taken at once. Neither moves
-  // while records are skipped, since head and appended_total then disagree,
-  // nor while a status beat is on its way, so that a rewind never passes it.
-  // A rewind moves the head back to the resume point, so the candidate,
-  // taken from a later head, is set back there too.
-  logic [8:0]  candidate_lead;
+  // from there on can touch. Candidates are taken from the head at least
+  // CANDIDATE_SPACING entries apart, and the oldest moves up to be the resume
+  // point once the fabric has taken a byte of every passing record before
+  // it, so the resume point trails the fabric by about one round trip.
+  // Nothing moves while records are skipped, since head and appended_total
+  // then disagree, nor while a status beat is on its way, so that a rewind
+  // never passes it. A rewind moves the head back to the resume point and
+  // drops the candidates, which were taken from later heads.
+  localparam int CANDIDATES = 3;
+  localparam int CANDIDATE_SPACING = 12;
 
-  assign candidate_lead = taken_total - candidate_ordinal;
+  typedef struct packed {
+    position_t   position;
+    logic [8:0]  ordinal;
+    logic [10:0] chunk;
+  } candidate_t;
+
+  candidate_t  candidates [CANDIDATES];
+  candidate_t  fresh;
+  logic [1:0]  candidate_count;
+  logic [1:0]  candidates_left;
+  position_t   newest;
+  logic [8:0]  candidate_lead;
+  logic        settled;
+  logic        promote;
+  logic        capture;
+
+  assign fresh = '{position: head, ordinal: appended_total, chunk: reached};
+  assign candidate_lead = taken_total - candidates[0].ordinal;
+  assign settled = !sent_valid && skip_left == '0;
+  assign promote = settled && candidate_count != 2'd0 && !candidate_lead[8];
+  assign candidates_left = candidate_count - 2'(promote);
+  assign capture = settled && candidates_left != 2'(CANDIDATES)
+                && (candidate_count == 2'd0 || position_t'(head - newest) >= position_t'(CANDIDATE_SPACING));
+
+  always_ff @(posedge clock) begin
+    if (reset || rewind) begin
+      candidate_count <= 2'd0;
+    end else begin
+      candidate_count <= candidates_left + 2'(capture);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (capture) begin
+      newest <= head;
+    end
+  end
+
+  // The candidates move down one place as the oldest is promoted, and a new
+  // one goes in behind the last one left.
+  for (genvar k = 0; k < CANDIDATES; k++) begin : waiting_candidate
+    candidate_t following;
+    candidate_t held;
+
+    if (k == CANDIDATES - 1) begin : last
+      assign following = fresh;
+    end else begin : inner
+      assign following = candidates[k + 1];
+    end
+
+    always_ff @(posedge clock) begin
+      if (capture && candidates_left == 2'(k)) begin
+        held <= fresh;
+      end else if (promote) begin
+        held <= following;
+      end
+    end
+
+    assign candidates[k] = held;
+  end
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      candidate <= '0;
-      candidate_ordinal <= '0;
-      candidate_chunk <= '0;
       resume <= '0;
       resume_ordinal <= '0;
       resume_chunk <= '0;
-    end else if (rewind) begin
-      candidate <= resume;
-      candidate_ordinal <= resume_ordinal;
-      candidate_chunk <= resume_chunk;
-    end else if (!sent_valid && skip_left == '0 && !candidate_lead[8]) begin
-      candidate <= head;
-      candidate_ordinal <= appended_total;
-      candidate_chunk <= reached;
-      resume <= candidate;
-      resume_ordinal <= candidate_ordinal;
-      resume_chunk <= candidate_chunk;
+    end else if (promote && !rewind) begin
+      resume <= candidates[0].position;
+      resume_ordinal <= candidates[0].ordinal;
+      resume_chunk <= candidates[0].chunk;
     end
   end
 
