@@ -596,41 +596,64 @@ module jpf_recbuf
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (capture) begin
-      newest <= head;
-    end
+  // The candidates move down one place as the oldest is promoted, and a new
+  // one goes in behind the last one left. Each register is clocked only when
+  // it loads, which saves a multiplexer on every bit.
+  logic newest_clock;
+
+  jpf_clock_gate u_newest_gate (
+    .clock       (clock),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gated_clock (newest_clock)
+  );
+
+  always_ff @(posedge newest_clock) begin
+    newest <= head;
   end
 
-  // The candidates move down one place as the oldest is promoted, and a new
-  // one goes in behind the last one left.
   for (genvar k = 0; k < CANDIDATES; k++) begin : waiting_candidate
-    candidate_t following;
+    logic       fresh_here;
+    logic       slot_clock;
     candidate_t held;
 
-    if (k == CANDIDATES - 1) begin : last
-      assign following = fresh;
-    end else begin : inner
-      assign following = candidates[k + 1];
-    end
+    assign fresh_here = capture && candidates_left == 2'(k);
 
-    always_ff @(posedge clock) begin
-      if (capture && candidates_left == 2'(k)) begin
+    jpf_clock_gate u_gate (
+      .clock       (clock),
+      .enable      (fresh_here || promote),
+      .test_enable (scan_en),
+      .gated_clock (slot_clock)
+    );
+
+    if (k == CANDIDATES - 1) begin : last
+      always_ff @(posedge slot_clock) begin
         held <= fresh;
-      end else if (promote) begin
-        held <= following;
+      end
+    end else begin : inner
+      always_ff @(posedge slot_clock) begin
+        held <= fresh_here ? fresh : candidates[k + 1];
       end
     end
 
     assign candidates[k] = held;
   end
 
-  always_ff @(posedge clock) begin
+  logic resume_clock;
+
+  jpf_clock_gate u_resume_gate (
+    .clock       (clock),
+    .enable      (reset || (promote && !rewind)),
+    .test_enable (scan_en),
+    .gated_clock (resume_clock)
+  );
+
+  always_ff @(posedge resume_clock) begin
     if (reset) begin
       resume <= '0;
       resume_ordinal <= '0;
       resume_chunk <= '0;
-    end else if (promote && !rewind) begin
+    end else begin
       resume <= candidates[0].position;
       resume_ordinal <= candidates[0].ordinal;
       resume_chunk <= candidates[0].chunk;
