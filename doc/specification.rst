@@ -505,8 +505,9 @@ holds a record end. At three ends a beat its end and the 100 short ones need
 at least 34 beats, so a round needs at least 211 + 34 = 245 beats in 235 host
 cycles, and the backlog grows every round. With 16 ends a beat only the bytes
 count, 7,484 / 32 = 234 beats, which fits. The bytes themselves leave little
-margin (25.6 GB/s against 0.75 x 33.9 = 25.4 GB/s), so ``jpf_pack`` never sends
-a short beat while a later record byte can follow it.
+margin (25.6 GB/s against 0.75 x 33.9 = 25.4 GB/s), so ``jpf_pack`` sends a
+short beat while a later record byte can follow it only when the record buffer
+is nearly full (Record descriptors).
 
 The bytes are not the only limit in this case, and the packer falls short of
 the other one. A round has 235.4 host cycles for its 233.9 beats, so the host
