@@ -467,3 +467,39 @@ give the figure.
      - 8 tracks after 40 passes, still running
      - -
      - -
+   * - Thirteenth pass trial, base (``20_thirteenth_pass.rst``)
+     - RTL ``f41f659``, flow ``1fa0033``
+     - global-route stage with its repair; detailed routing not started
+     - -24.4 after placement, -23.7 after the tree stage, -399.8 on the global route before repair, -237.2 at the stage's end (the descriptor queue's read multiplexers)
+     - -0.15 after the tree stage, -22.5 at the stage's end (525 endpoints)
+     - +3.09 ps after the tree stage, 2,737 hold buffers; -104.4 ps on 2,746 endpoints on the global route before repair, -17.1 ps at the stage's end
+     - none after 24 passes
+     - -
+     - 2,856,495 um of wire
+   * - Thirteenth pass trial, final (``20_thirteenth_pass.rst``)
+     - RTL ``f41f659``, flow ``1fa0033``
+     - global-route stage, in hold repair when the record was written
+     - -172.7 after placement, -73.0 after the tree stage, -560.1 on the global route before repair
+     - -14.7 after the tree stage, -
+     - +0.91 ps after the tree stage, 2,937 hold buffers; -126.7 ps on 7,340 endpoints on the global route before repair, not ended
+     - none after 23 passes
+     - -
+     - 2,945,399 um of wire
+   * - Thirteenth pass, base (``20_thirteenth_pass.rst``)
+     - ``a540d43``
+     - global route; the stage's repair not ended when the record was written
+     - -71.4 after placement, -46.9 after the tree stage, -416.6 on the global route before repair
+     - -0.61 after placement, -0.53 after the tree stage, -
+     - +4.79 ps after the tree stage, 2,826 hold buffers, -63.5 ps on 2,189 endpoints on the global route before repair
+     - none after 18 passes, 2,832,323 um of wire
+     - -
+     - 157,525 cells after synthesis, 50.9% utilization
+   * - Thirteenth pass, final (``20_thirteenth_pass.rst``)
+     - ``a540d43``
+     - global route; the stage's repair not ended when the record was written
+     - -67.7 after placement, -68.5 after the tree stage, -510.8 on the global route before repair
+     - -16.7 after placement, -1.58 after the tree stage, -
+     - +1.49 ps after the tree stage, 2,764 hold buffers, -66.9 ps on 835 endpoints on the global route before repair
+     - none after 16 passes, 2,866,409 um of wire
+     - -
+     - 168,910 cells after synthesis, 53.5% utilization
