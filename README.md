@@ -58,7 +58,7 @@ that rest on the SRAMs' typical-only Liberty are estimates.
 | LVS | every pin and port on its net | 1,720 shorts, one of them VDD to VSS | third pass | open |
 | Static IR drop | at most 3% per rail | 1.57% on VDD, 1.63% on VSS at 183 mW (estimate) | third pass | met |
 | SLVT share | at most 35% of cells | 13.5% | `make check-threshold` on the third pass | met |
-| Crossings | every crossing listed with its scheme | 10 of 10 items | third pass | met |
+| Crossings | every crossing listed with its scheme | 10 of 10 items on the third pass's layout; the check needs a finished layout, so it has not run on this RTL | third pass | met on the third pass |
 | Pin and macro positions | as in the committed reference | 718 pins, 16 macros and the outline as in the reference | `make check-positions` on the third pass | met |
 
 The final revision:
