@@ -278,6 +278,12 @@ stage's clock estimate and the routed clock nets, at the slot rows and at
 the SRAM stage trees in the north channels. We did not start detailed
 routing on it.
 
+We thought first of routing the clock nets on the upper layers, but the
+platform already keeps them on M4 to M7 (``MIN_CLK_ROUTING_LAYER``), which
+the database confirms (``getMinLayerForClock`` reads 4). So the slow leaf
+nets are long rather than resistive, and we have not yet read their routes
+to see why.
+
 The thirteenth pass's own global-route stage, on ``a540d43``, was in its
 design repair for both revisions when this record was written.
 
