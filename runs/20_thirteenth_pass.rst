@@ -281,8 +281,31 @@ routing on it.
 We thought first of routing the clock nets on the upper layers, but the
 platform already keeps them on M4 to M7 (``MIN_CLK_ROUTING_LAYER``), which
 the database confirms (``getMinLayerForClock`` reads 4). So the slow leaf
-nets are long rather than resistive, and we have not yet read their routes
-to see why.
+nets are long rather than resistive.
+
+We then read the route of the trial's slow leaf net. Its buffer stands at
+x 67 um, in the channel between banks 2 and 3, and its nine registers at
+x 89 to 92 um, east of bank 3, so the net runs down to y 133 um under the
+macro row and back up. Those are bank 1's stage registers, whose macro pins
+are at x 27.9 um, about 60 um away across banks 2 and 3. At half density the
+channels no longer held all the stage registers of the two banks that face
+them, and global placement put the rest beyond the next macro. Counted on
+the tree-stage databases, 440 of the base's 1,088 SRAM stage registers stand
+more than 15 um in x from their macro's pin edge, against 138 on the twelfth
+pass, and 378 on the final. 86 clock nets of the base reach sinks across a
+macro from their driver (540 sinks), most of them leaves of the SRAM stage
+trees (11 to 15 sinks each), which clock tree synthesis clusters without
+regard to the macros::
+
+   clock nets 4163, with sinks across a macro from their driver 86, such sinks 540
+     {clknet_4_13__leaf_u_recbuf.bank\[1\].u_sram.stage_clock} 15
+     {clknet_4_10__leaf_u_recbuf.bank\[0\].u_sram.stage_clock} 14
+
+So the blockage kept other cells out of the channels but also pushed out
+the stage registers that belong there. The next pass needs the stage
+registers held beside their macro's pins and only the other cells kept
+back, and the tree stage needs to keep a leaf's sinks on one side of a
+macro.
 
 The thirteenth pass's own global-route stage, on ``a540d43``, was in its
 design repair for both revisions when this record was written.
