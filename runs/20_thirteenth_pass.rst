@@ -307,8 +307,10 @@ registers held beside their macro's pins and only the other cells kept
 back, and the tree stage needs to keep a leaf's sinks on one side of a
 macro.
 
-The thirteenth pass's own global-route stage, on ``a540d43``, was in its
-design repair for both revisions when this record was written.
+The trial's final ended the same stage at setup -393.5 ps (TNS -132.4 ns)
+and hold -44.1 ps, with its gated registers at up to 804.3 ps and 346.0 ps of
+clock slew. The thirteenth pass's own global-route stage, on ``a540d43``, was
+in its hold repair for both revisions when this record was written.
 
 
 What failed or was not run
@@ -317,7 +319,6 @@ What failed or was not run
 Detailed routing, the ECO, fill and sign-off of either revision did not run
 in this pass, so neither revision of ``a540d43`` has a sign-off verdict. The
 thirteenth pass's global-route stage had not ended for either revision when
-this record was written, and the final's trial stage was in hold repair.
-We did not read the final's worst paths on the global route. The hold cells
+this record was written. We did not read the final's worst paths on the global route. The hold cells
 across a macro were counted only up to four cells from the register, and
 the counting script is a diagnostic outside the repository.

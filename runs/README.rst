@@ -478,10 +478,10 @@ give the figure.
      - 2,856,495 um of wire
    * - Thirteenth pass trial, final (``20_thirteenth_pass.rst``)
      - RTL ``f41f659``, flow ``1fa0033``
-     - global-route stage, in hold repair when the record was written
-     - -172.7 after placement, -73.0 after the tree stage, -560.1 on the global route before repair
-     - -14.7 after the tree stage, -
-     - +0.91 ps after the tree stage, 2,937 hold buffers; -126.7 ps on 7,340 endpoints on the global route before repair, not ended
+     - global-route stage with its repair; detailed routing not started
+     - -172.7 after placement, -73.0 after the tree stage, -560.1 on the global route before repair, -393.5 at the stage's end
+     - -14.7 after the tree stage, -132.4 at the stage's end
+     - +0.91 ps after the tree stage, 2,937 hold buffers; -126.7 ps on 7,340 endpoints on the global route before repair, -44.1 ps at the stage's end
      - none after 23 passes
      - -
      - 2,945,399 um of wire
