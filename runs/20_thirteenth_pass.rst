@@ -319,6 +319,8 @@ What failed or was not run
 Detailed routing, the ECO, fill and sign-off of either revision did not run
 in this pass, so neither revision of ``a540d43`` has a sign-off verdict. The
 thirteenth pass's global-route stage had not ended for either revision when
-this record was written. We did not read the final's worst paths on the global route. The hold cells
-across a macro were counted only up to four cells from the register, and
-the counting script is a diagnostic outside the repository.
+this record was written. We did not read the final's worst paths on the
+global route. The hold cells across a macro were counted only up to four
+cells from the register, and the counting scripts (hold cells, stage
+registers and clock sinks across a macro) are diagnostics outside the
+repository.
