@@ -309,8 +309,46 @@ macro.
 
 The trial's final ended the same stage at setup -393.5 ps (TNS -132.4 ns)
 and hold -44.1 ps, with its gated registers at up to 804.3 ps and 346.0 ps of
-clock slew. The thirteenth pass's own global-route stage, on ``a540d43``, was
-in its hold repair for both revisions when this record was written.
+clock slew.
+
+The thirteenth pass's own global-route stage, on ``a540d43``, ended the
+same way on both revisions. Setup repair reached -58.5 ps on the base and
+-94.5 ps on the final, hold repair met hold, and after legalization and the
+incremental route both ended near -285 ps, with the register tree spread
+wider than before the repair::
+
+   base   tns max -53874.52   wns max -286.19   worst slack min -25.30
+   base   core_clk   register     9554    555.2    677.6    122.4     63.1
+   final  tns max -83662.27   wns max -283.86   worst slack min -35.76
+   final  core_clk   register     9941    637.8    796.3    158.5     54.1
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global-route stage, end
+     - Base, twelfth pass
+     - Base, trial
+     - Base, thirteenth pass
+     - Final, trial
+     - Final, thirteenth pass
+   * - Setup, TNS
+     - -1,880.1 ps, -56.3 ns
+     - -237.2 ps, -22.5 ns
+     - -286.2 ps, -53.9 ns
+     - -393.5 ps, -132.4 ns
+     - -283.9 ps, -83.7 ns
+   * - Hold
+     - -70.7 ps
+     - -17.1 ps
+     - -25.3 ps
+     - -44.1 ps
+     - -35.8 ps
+   * - Stage time
+     - about 3.5 h
+     - 2 h 48 min
+     - 2 h 18 min
+     - 3 h 38 min
+     - 2 h 12 min
 
 
 What failed or was not run
@@ -318,9 +356,9 @@ What failed or was not run
 
 Detailed routing, the ECO, fill and sign-off of either revision did not run
 in this pass, so neither revision of ``a540d43`` has a sign-off verdict. The
-thirteenth pass's global-route stage had not ended for either revision when
-this record was written. We did not read the final's worst paths on the
-global route. The hold cells across a macro were counted only up to four
+thirteenth pass's global-route stages ended far from met, so we did not
+start detailed routing on them. We did not read the worst paths of the
+thirteenth pass's databases or of the final trial's. The hold cells across a macro were counted only up to four
 cells from the register, and the counting scripts (hold cells, stage
 registers and clock sinks across a macro) are diagnostics outside the
 repository.

@@ -487,19 +487,19 @@ give the figure.
      - 2,945,399 um of wire
    * - Thirteenth pass, base (``20_thirteenth_pass.rst``)
      - ``a540d43``
-     - global route; the stage's repair not ended when the record was written
-     - -71.4 after placement, -46.9 after the tree stage, -416.6 on the global route before repair
-     - -0.61 after placement, -0.53 after the tree stage, -
-     - +4.79 ps after the tree stage, 2,826 hold buffers, -63.5 ps on 2,189 endpoints on the global route before repair
+     - global-route stage with its repair; detailed routing not started
+     - -71.4 after placement, -46.9 after the tree stage, -416.6 on the global route before repair, -286.2 at the stage's end
+     - -0.61 after placement, -0.53 after the tree stage, -53.9 at the stage's end
+     - +4.79 ps after the tree stage, 2,826 hold buffers; -63.5 ps on 2,189 endpoints on the global route before repair, -25.3 ps at the stage's end
      - none after 18 passes, 2,832,323 um of wire
      - -
      - 157,525 cells after synthesis, 50.9% utilization
    * - Thirteenth pass, final (``20_thirteenth_pass.rst``)
      - ``a540d43``
-     - global route; the stage's repair not ended when the record was written
-     - -67.7 after placement, -68.5 after the tree stage, -510.8 on the global route before repair
-     - -16.7 after placement, -1.58 after the tree stage, -
-     - +1.49 ps after the tree stage, 2,764 hold buffers, -66.9 ps on 835 endpoints on the global route before repair
+     - global-route stage with its repair; detailed routing not started
+     - -67.7 after placement, -68.5 after the tree stage, -510.8 on the global route before repair, -283.9 at the stage's end
+     - -16.7 after placement, -1.58 after the tree stage, -83.7 at the stage's end
+     - +1.49 ps after the tree stage, 2,764 hold buffers; -66.9 ps on 835 endpoints on the global route before repair, -35.8 ps at the stage's end
      - none after 16 passes, 2,866,409 um of wire
      - -
      - 168,910 cells after synthesis, 53.5% utilization

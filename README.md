@@ -46,7 +46,7 @@ that rest on the SRAMs' typical-only Liberty are estimates.
 | Hold and setup after the tree stage (SS and FF, placement parasitics) | no endpoint | hold +4.79 ps after 2,826 hold buffers; setup -46.9 ps (21 endpoints, TNS -0.53 ns) | thirteenth pass | hold met, setup missed |
 | Scan shift through the 12 chains | every bit through | 30,483 flops in 12 chains, every bit out as shifted in | `make check-scan` on the thirteenth pass's `4_cts.odb` | met |
 | Global routing | no overflow | none after 18 passes (33 minutes), 2,832,323 um of wire | thirteenth pass | met |
-| Timing on the global route (SS) | nearly met before detailed routing | before the stage's repair setup -416.6 ps (1,572 endpoints) and hold -63.5 ps (2,189 endpoints), gated registers 585.8 to 707.2 ps with up to 183.0 ps of clock slew; the repair had not ended when this commit was made. On the trial's RTL `f41f659` the same flow ended the stage at setup -237.2 ps (TNS -22.5 ns) and hold -17.1 ps | thirteenth pass and its trial | open |
+| Timing on the global route (SS) | nearly met before detailed routing | before the stage's repair setup -416.6 ps (1,572 endpoints) and hold -63.5 ps (2,189 endpoints), gated registers 585.8 to 707.2 ps with up to 183.0 ps of clock slew; at the stage's end setup -286.2 ps (TNS -53.9 ns) and hold -25.3 ps, with the registers spread over 122.4 ps | thirteenth pass | open |
 | Verdict latency | 16 cycles, 12 + ceil(n/4) above four events | 13 cycles for a last chunk of four events, 17 for the review's 20-event chunk (limit 17) | `make check-latency` on `a540d43` | met |
 | Four-state reset simulation (Icarus) | no control output unknown after reset | `in_credit`, `out_valid` and the beat fields known in every cycle after reset | `make check-reset` on `a540d43` | met |
 | Die area (sign-off goal) | 73,765 to 73,766 um2 | 73,765.5 um2 (331.56 x 222.48 um) | third pass | met |
@@ -71,7 +71,7 @@ The final revision:
 | Verdict latency and four-state reset | as the base | 13 cycles for a last chunk of four events, 17 for the 20-event chunk; every control output known | `make check-latency check-reset VARIANT=final` on `a540d43` | met |
 | Setup at placement, `core_clk` (SS) | WNS no worse than -47 ps | -67.7 ps (TNS -16.7 ns) after detailed placement and repair, from -508.8 ps | thirteenth pass | missed |
 | Tree stage (SS, placement parasitics) | no hold or setup endpoint | hold +1.49 ps after 2,764 hold buffers; setup -68.5 ps (153 endpoints, TNS -1.58 ns); `core_clk` registers 616.2 to 663.2 ps, gated registers 571.5 to 665.6 ps; clock slew up to 60.2 ps on one pin | thirteenth pass | hold met, setup and slew missed |
-| Global routing and its timing (SS) | no overflow; nearly met | none after 16 passes (30 minutes), 2,866,409 um of wire; before the stage's repair setup -510.8 ps (4,082 endpoints) and hold -66.9 ps (835 endpoints), registers 637.8 to 796.3 ps and gated registers up to 788.5 ps with 253.4 ps of clock slew; the repair had not ended when this commit was made | thirteenth pass | overflow met, timing open |
+| Global routing and its timing (SS) | no overflow; nearly met | none after 16 passes (30 minutes), 2,866,409 um of wire; before the stage's repair setup -510.8 ps (4,082 endpoints) and hold -66.9 ps (835 endpoints), registers 637.8 to 796.3 ps and gated registers up to 788.5 ps with 253.4 ps of clock slew; at the stage's end setup -283.9 ps (TNS -83.7 ns) and hold -35.8 ps | thirteenth pass | overflow met, timing open |
 | Detailed routing and sign-off | SIGNOFF PASS | not run on this RTL | | open |
 
 ## Tools
@@ -123,9 +123,11 @@ Each miss has its row in `signoff/pending`, with its cause.
   the tree stage's clock estimate and the routed clock nets. On the global
   route the register tree spreads over about 90 ps instead of 62, and the
   gated registers of the descriptor queue's slot rows and of the SRAM stage
-  trees arrive up to 100 ps later with up to 250 ps of clock slew. On the
-  trial's base that left -237.2 ps of setup at the end of the global-route
-  stage, on the queue's read multiplexers (`runs/20_thirteenth_pass.rst`).
+  trees arrive up to 100 ps later with up to 250 ps of clock slew. The
+  global-route stage ends at about -285 ps of setup on both revisions, on
+  the queue's read multiplexers. At half density the channels push 440 of
+  the 1,088 SRAM stage registers away from their macro's pins, so 86 clock
+  leaves reach across a macro (`runs/20_thirteenth_pass.rst`).
   Detailed routing takes about four hours per revision at fourteen threads
   and peaks near 48 GB (`runs/16_tenth_pass_route_end.rst`), and the flow's
   ECO stage has run to its end only on the flow's `gcd` example.
