@@ -124,8 +124,9 @@ Each miss has its row in `signoff/pending`, with its cause.
   route the register tree spreads over about 90 ps instead of 62, and the
   gated registers of the descriptor queue's slot rows and of the SRAM stage
   trees arrive up to 100 ps later with up to 250 ps of clock slew. The
-  global-route stage ends at about -285 ps of setup on both revisions, on
-  the queue's read multiplexers. At half density the channels push 440 of
+  global-route stage ends at about -285 ps of setup on both revisions, and
+  the trial's worst paths there run through the queue's read multiplexers.
+  At half density the channels push 440 of
   the 1,088 SRAM stage registers away from their macro's pins, so 86 clock
   leaves reach across a macro (`runs/20_thirteenth_pass.rst`).
   Detailed routing takes about four hours per revision at fourteen threads
