@@ -112,7 +112,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Detailed routing stops after iteration 16 and writes its database, and the
-# ECO's detailed route then goes on from it to the router's own end. The
+# ECO's detailed route then goes on from it to its own end iteration. The
 # router writes nothing until it ends, and on this design its iterations 0
 # to 16 take over four hours and can leave a short that later iterations
 # only circle, so the database is saved once the violations are down to a few.

@@ -6,6 +6,12 @@
 export ECO_SETUP_PASSES        ?= 10
 export ECO_HOLD_BUFFER_PERCENT ?= 1
 
+# The ECO's detailed route stops after this iteration. On the tenth pass the
+# router's iterations after the sixteenth took under three minutes each, but
+# its stubborn-tile iterations 43 and 46 took over 40 minutes each on one
+# violation, so a later end would not fit one run on this machine.
+export ECO_ROUTE_END_ITERATION ?= 30
+
 ECO_ROUTED   = $(FLOW_RESULTS)/5_2_route.odb
 ECO_ORIGINAL = $(FLOW_RESULTS)/5_2_route_pre_eco.odb
 

@@ -230,7 +230,7 @@ global_route -end_incremental -allow_congestion \
 
 # Detailed routing
 # Arguments as in the flow's detailed routing stage, but for its last
-# iteration: this route goes on to the router's own end. On a routed database
+# iteration, which is the ECO's own (ECO_ROUTE_END_ITERATION). On a routed database
 # the router routes the nets without wires first and leaves routed nets alone
 # in its first iterations.
 if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
@@ -246,6 +246,7 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
   append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
   lappend route_args -verbose 1
 }
+lappend route_args -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
 detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt {*}$route_args
 set violations_after [drt::detailed_route_num_drvs]
 if {![design_is_routed]} {
