@@ -247,7 +247,33 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
   lappend route_args -verbose 1
 }
 lappend route_args -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
-detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt {*}$route_args
+
+# The router can stop with DRT-1231 on a pin beside a new cell whose net it
+# did not route again, as on the thirteenth pass (scan-enable pins in the
+# descriptor queue). Such a net loses its wire and the route runs again.
+set attempts 0
+while 1 {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt {*}$route_args} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+  incr attempts
+  if {![llength $pins] || $attempts > 3} {
+    error $message
+  }
+  set unrouted 0
+  foreach {line pin_name} $pins {
+    set split [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$split - 1}]]]
+    set net [[$inst findITerm [string range $pin_name [expr {$split + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unrouted
+    }
+  }
+  utl::warn FLW 506 "detailed route stopped on [expr {[llength $pins] / 2}] pins without access, $unrouted of their nets are routed again"
+}
 set violations_after [drt::detailed_route_num_drvs]
 if {![design_is_routed]} {
   error "Design has unrouted nets."
