@@ -225,6 +225,26 @@ dict for {name pins} $pins_after {
 }
 utl::info FLW 505 "$rerouted nets are routed again"
 
+# Scan-enable nets of the descriptor queue
+# On the thirteenth pass the ECO's route stopped four times with DRT-1231,
+# each time on the SE pin of a queue-array flop beside new cells, on a net
+# that the ECO had not changed and the router then tore up. No such pin
+# stopped the route again once its net had lost its wire, so these nets lose
+# their wires before the incremental global route.
+set scan_nets {}
+foreach inst [$block getInsts] {
+  if {![string match {u_recbuf.queue_bank*} [$inst getName]]} continue
+  set pin [$inst findITerm SE]
+  if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+  dict set scan_nets [[$pin getNet] getName] [$pin getNet]
+}
+dict for {name net} $scan_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 507 "[dict size $scan_nets] scan-enable nets of the descriptor queue are routed again"
+
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
@@ -248,9 +268,8 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_ARGS]} {
 }
 lappend route_args -droute_end_iter $::env(ECO_ROUTE_END_ITERATION)
 
-# The router can stop with DRT-1231 on a pin beside a new cell whose net it
-# did not route again, as on the thirteenth pass (scan-enable pins in the
-# descriptor queue). Such a net loses its wire and the route runs again.
+# The router can still stop with DRT-1231 on a pin elsewhere. The nets of the
+# pins that it names lose their wires and the route runs again.
 set attempts 0
 while 1 {
   utl::teeStringBegin
@@ -259,7 +278,7 @@ while 1 {
   if {!$failed} break
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
   incr attempts
-  if {![llength $pins] || $attempts > 3} {
+  if {![llength $pins] || $attempts > 8} {
     error $message
   }
   set unrouted 0
