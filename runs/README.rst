@@ -503,3 +503,21 @@ give the figure.
      - none after 16 passes, 2,866,409 um of wire
      - -
      - 168,910 cells after synthesis, 53.5% utilization
+   * - Thirteenth pass sign-off, base (``21_thirteenth_pass_signoff.rst``)
+     - RTL ``a540d43``, flow ``617b210``
+     - detailed route, fill and the whole sign-off on the router's database; the ECO did not end
+     - -413.5 at SS, -210.2 at TT, -97.4 at FF (sign-off)
+     - -130.3 at SS
+     - -28.0 ps at FF (163 endpoints), -5.9 ps at TT
+     - none
+     - none in the judged rules; LVS without short or open
+     - 2,452,513 um of wire, 2,673,879 vias
+   * - Stage registers beside their pins, trial, base (``21_thirteenth_pass_signoff.rst``)
+     - RTL ``a540d43``, flow ``1fa0033`` with ``stage_registers.patch``, one thread
+     - tree stage; global route stopped when memory ran out
+     - -172.3 after placement, -27.7 after the tree stage
+     - -23.0 after placement, -0.37 after the tree stage
+     - +4.59 ps after the tree stage, 2,971 hold buffers
+     - -
+     - -
+     - 0 stage registers far from their pins, 16 clock nets across a macro

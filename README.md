@@ -7,17 +7,18 @@ and `NUM_PREDICATES` value predicates over it, and forwards the matching
 records to the host fabric with an 8-bit match vector. The block is flat, in
 ASAP7 at 1.06 GHz with 16 SRAM macros, built with OpenROAD-flow-scripts.
 
-![Base after the thirteenth pass's tree stage, RTL a540d43: macros purple, flip-flops green, other cells blue, keep-out red, pins orange](runs/tree_thirteenth_pass.png)
+![Base after the thirteenth pass's detailed route and fill, RTL a540d43: macros purple, flip-flops green, other cells and fill blue, keep-out red, pins orange](runs/routed_thirteenth_pass.png)
 
 The design is **not signed off**. Main's RTL is that of `a540d43`. Its bench
 passes every run of both revisions except two listed rate cases in which
-short records follow a long one. The layout of that RTL, the thirteenth pass
-(`runs/20_thirteenth_pass.rst`), has reached its global route, which ends
-without overflow on both revisions, but not detailed routing, so neither
-revision has a routed database or a sign-off verdict. The only whole sign-off
-run on a layout is still the third pass's (`runs/07_third_full_pass.rst`), on
-the RTL of `80c1d2c`, and every routed figure below is from it.
-`signoff/pending` lists each miss with its cause.
+short records follow a long one. The base's layout of that RTL, the
+thirteenth pass, routed without a violation, and the whole sign-off ran on
+the router's database (`runs/21_thirteenth_pass_signoff.rst`), because the
+flow's timing ECO did not reach its end. Thirteen passes have missed the
+clock, each for a cause that the next one mended, so this is the best
+routed database of the current RTL, and setup misses by 413 ps at the slow
+corner on it. The final revision's layout has not been routed. `signoff/pending` lists each miss with its
+cause.
 
 The final revision (array-index steps) is a patch set in `eco/` on the base
 RTL and testbench. `make signoff VARIANT=final` builds and signs it off with
@@ -26,7 +27,9 @@ its own configuration, `signoff/jpf_final.toml`.
 ## Targets
 
 Each figure names its run. "Thirteenth pass" is `runs/20_thirteenth_pass.rst`,
-built from a clone of `a540d43`. "Third pass" is
+built from a clone of `a540d43`, and "thirteenth pass sign-off" is
+`runs/21_thirteenth_pass_signoff.rst`, the same base layout routed and
+signed off from a clone of `617b210`. "Third pass" is
 `runs/07_third_full_pass.rst`, built from `6932ba5` (RTL `80c1d2c`). Figures
 that rest on the SRAMs' typical-only Liberty are estimates.
 
@@ -50,15 +53,15 @@ that rest on the SRAMs' typical-only Liberty are estimates.
 | Verdict latency | 16 cycles, 12 + ceil(n/4) above four events | 13 cycles for a last chunk of four events, 17 for the review's 20-event chunk (limit 17) | `make check-latency` on `a540d43` | met |
 | Four-state reset simulation (Icarus) | no control output unknown after reset | `in_credit`, `out_valid` and the beat fields known in every cycle after reset | `make check-reset` on `a540d43` | met |
 | Die area (sign-off goal) | 73,765 to 73,766 um2 | 73,765.5 um2 (331.56 x 222.48 um) | third pass | met |
-| Detailed routing | to the router's own end | not run on this RTL | | open |
-| Setup and hold, routed (SS, TT, FF; `func` and `shift`) | no negative slack | setup -574 ps in `func` at SS, hold -128 ps | sign-off on the third pass | open |
-| Slew and capacitance | Liberty's and the SDC's limits | 2,502 pins over the 320 ps slew limit at SS, 2 over capacitance | third pass | open |
-| DRC | no class of error beyond a stock block's | 3,271 markers in 16 rules, in 157 of 782 windows | third pass | open |
+| Detailed routing | to the router's own end | no violation after iteration 13 of 16 (2 h 21 min, peak 46.9 GB), 2,452,513 um of wire | thirteenth pass sign-off | met |
+| Setup and hold, routed (SS, TT, FF; `func` and `shift`) | no negative slack | setup in `func` -413.5 ps at SS (1,417 endpoints, TNS -130.3 ns), -210.2 ps at TT, -97.4 ps at FF; hold -28.0 ps at FF (163 endpoints), -5.9 ps at TT (4 endpoints), met at SS | thirteenth pass sign-off, on the router's database | missed (listed) |
+| Slew and capacitance | Liberty's and the SDC's limits | 481 pins over the 320 ps slew limit at SS (worst 906 ps), 2 hold buffers over capacitance (36.5 fF against 23.0) | thirteenth pass sign-off | missed (listed) |
+| DRC | no class of error beyond a stock block's | none in the judged rules, in 157 of 782 windows; 122,786 markers in 18 rules that stock blocks break too | thirteenth pass sign-off | met |
 | Routing rules | the technology LEF's rules | 39 of 43 rule items fail on the router's violations | third pass | open |
-| LVS | every pin and port on its net | 1,720 shorts, one of them VDD to VSS | third pass | open |
-| Static IR drop | at most 3% per rail | 1.57% on VDD, 1.63% on VSS at 183 mW (estimate) | third pass | met |
+| LVS | every pin and port on its net | no short or open; the kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins | thirteenth pass sign-off | met |
+| Static IR drop | at most 3% per rail | 1.53% on VDD, 1.43% on VSS at 188 mW (estimate) | thirteenth pass sign-off | met |
 | SLVT share | at most 35% of cells | 13.5% | `make check-threshold` on the third pass | met |
-| Crossings | every crossing listed with its scheme | 10 of 10 items on the third pass's layout; the check needs a finished layout, so it has not run on this RTL | third pass | met on the third pass |
+| Crossings | every crossing listed with its scheme | 12 of 12 items | thirteenth pass sign-off | met |
 | Pin and macro positions | as in the committed reference | 718 pins, 16 macros and the outline as in the reference | `make check-positions` on the third pass | met |
 
 The final revision:
@@ -72,7 +75,7 @@ The final revision:
 | Setup at placement, `core_clk` (SS) | WNS no worse than -47 ps | -67.7 ps (TNS -16.7 ns) after detailed placement and repair, from -508.8 ps | thirteenth pass | missed |
 | Tree stage (SS, placement parasitics) | no hold or setup endpoint | hold +1.49 ps after 2,764 hold buffers; setup -68.5 ps (153 endpoints, TNS -1.58 ns); `core_clk` registers 616.2 to 663.2 ps, gated registers 571.5 to 665.6 ps; clock slew up to 60.2 ps on one pin | thirteenth pass | hold met, setup and slew missed |
 | Global routing and its timing (SS) | no overflow; nearly met | none after 16 passes (30 minutes), 2,866,409 um of wire; before the stage's repair setup -510.8 ps (4,082 endpoints) and hold -66.9 ps (835 endpoints), registers 637.8 to 796.3 ps and gated registers up to 788.5 ps with 253.4 ps of clock slew; at the stage's end setup -283.9 ps (TNS -83.7 ns) and hold -35.8 ps | thirteenth pass | overflow met, timing open |
-| Detailed routing and sign-off | SIGNOFF PASS | not run on this RTL | | open |
+| Detailed routing and sign-off | SIGNOFF PASS | not routed: its detailed route ran out of memory twice beside the base's ECO and sign-off | thirteenth pass sign-off | open |
 
 ## Tools
 
