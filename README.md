@@ -118,23 +118,25 @@ other stages at eight.
 
 Each miss has its row in `signoff/pending`, with its cause.
 
-- Neither revision of the current RTL has a detailed route. With the north
-  channels at half density for global placement, hold repair at the tree
-  stage no longer puts the SRAM stage registers' delay cells across a macro
-  from them (21 such cells on the base, against 76 on the twelfth pass), and
-  both global routes end without overflow. What is left is the gap between
-  the tree stage's clock estimate and the routed clock nets. On the global
-  route the register tree spreads over about 90 ps instead of 62, and the
-  gated registers of the descriptor queue's slot rows and of the SRAM stage
-  trees arrive up to 100 ps later with up to 250 ps of clock slew. The
-  global-route stage ends at about -285 ps of setup on both revisions, and
-  the trial's worst paths there run through the queue's read multiplexers.
-  At half density the channels push 440 of
-  the 1,088 SRAM stage registers away from their macro's pins, so 86 clock
-  leaves reach across a macro (`runs/20_thirteenth_pass.rst`).
-  Detailed routing takes about four hours per revision at fourteen threads
-  and peaks near 48 GB (`runs/16_tenth_pass_route_end.rst`), and the flow's
-  ECO stage has run to its end only on the flow's `gcd` example.
+- Timing is missed on the routed base by 413 ps of setup at the slow
+  corner and 28 ps of hold at the fast corner, with 481 pins over the slew
+  limit (`runs/21_thirteenth_pass_signoff.rst`). The worst paths run through
+  the descriptor queue's read multiplexers into the record buffer's fetch
+  select. On the global route the clock nets already spread the registers
+  over 122 ps, against 62 ps at the tree stage, and 86 clock leaves reach
+  across a macro, because global placement pushes 440 of the 1,088 SRAM
+  stage registers away from their macro's pins
+  (`runs/20_thirteenth_pass.rst`). A trial that fixes those registers beside
+  their pins for global placement (`runs/stage_registers.patch`) brought the
+  leaves across a macro down to 16 and the tree stage's setup from -46.9 to
+  -27.7 ps, but placement repair ended 101 ps worse, and the trial did not
+  reach its global route.
+- The flow's ECO (`flow/eco.tcl`) has not reached its end on this design.
+  Its detailed route stopped on scan-enable pins without access (DRT-1231)
+  in the descriptor queue, one new pin for each try. From `d973f28` it
+  removes those nets' wires before it routes, which has not run yet.
+- The final revision has no route. Detailed routing peaks near 47 GB, so on
+  this machine each revision has to route with nothing of size beside it.
 - The backlog case (945) and the record-pairs case (852) miss the 999 of the
   rate requirement. `jpf_pack` ends at most two records a cycle, so short
   records that follow a long one pile up in the descriptor queue
