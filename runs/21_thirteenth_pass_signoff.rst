@@ -136,7 +136,7 @@ figures as the ECO's extraction (``6_report.log``)::
    * - Check
      - Result
      - Figure
-   * - size, structure, design, grid, placement, equiv, rtl, crossings, macros, parasitics, corners, power, ir
+   * - size, structure, design, grid, placement, equiv, rtl, crossings, macros, parasitics, corners, power, ir, sdc, constrained
      - pass
      - crossings 12 of 12; static drop 1.53% on VDD and 1.43% on VSS at 188 mW (estimate)
    * - drc, lvs
@@ -154,15 +154,17 @@ figures as the ECO's extraction (``6_report.log``)::
    * - electrical
      - open
      - 481 pins over the slew limit at SS (worst 906 ps), 2 over capacitance (36.5 fF against 23.0)
+   * - clocks
+     - open
+     - 14 of 16 items; clock slew up to 194 ps at TT (limit 60) on 48 of 30,499 clock pins, worst at predicate 2's constant flops
 
 The worst setup path runs from the packer's rewind register to the record
 buffer's fetch select::
 
    fail setup/func/SS: -0.41345 ns (at least 0), u_pack.rewind$_DFF_P_/QN to u_recbuf.fetch_select[1][119]$_SDFFCE_PN0P_/D; 1417 of 63729 endpoints miss, by 130.3 ns in all
 
-The run's clocks, routing, sdc, constrained and exceptions checks had not
-ended when this record was first written, and their results follow below
-once they are read.
+The run's routing and exceptions checks had not ended when this record was
+first written, and their results follow below once they are read.
 
 SRAM stage registers beside their pins (trial)
 ----------------------------------------------

@@ -55,6 +55,7 @@ that rest on the SRAMs' typical-only Liberty are estimates.
 | Die area (sign-off goal) | 73,765 to 73,766 um2 | 73,765.5 um2 (331.56 x 222.48 um) | third pass | met |
 | Detailed routing | to the router's own end | no violation after iteration 13 of 16 (2 h 21 min, peak 46.9 GB), 2,452,513 um of wire | thirteenth pass sign-off | met |
 | Setup and hold, routed (SS, TT, FF; `func` and `shift`) | no negative slack | setup in `func` -413.5 ps at SS (1,417 endpoints, TNS -130.3 ns), -210.2 ps at TT, -97.4 ps at FF; hold -28.0 ps at FF (163 endpoints), -5.9 ps at TT (4 endpoints), met at SS | thirteenth pass sign-off, on the router's database | missed (listed) |
+| Clocks, routed | sign-off's clock items, among them clock slew of at most 60 ps | 14 of 16 items; clock slew up to 194 ps at TT on 48 of 30,499 clock pins, at gated predicate registers, in both modes | thirteenth pass sign-off | missed (listed) |
 | Slew and capacitance | Liberty's and the SDC's limits | 481 pins over the 320 ps slew limit at SS (worst 906 ps), 2 hold buffers over capacitance (36.5 fF against 23.0) | thirteenth pass sign-off | missed (listed) |
 | DRC | no class of error beyond a stock block's | none in the judged rules, in 157 of 782 windows; 122,786 markers in 18 rules that stock blocks break too | thirteenth pass sign-off | met |
 | Routing rules | the technology LEF's rules | 39 of 43 rule items fail on the router's violations | third pass | open |
