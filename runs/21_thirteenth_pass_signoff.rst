@@ -139,9 +139,9 @@ figures as the ECO's extraction (``6_report.log``)::
    * - size, structure, design, grid, placement, equiv, rtl, crossings, macros, parasitics, corners, power, ir, sdc, constrained
      - pass
      - crossings 12 of 12; static drop 1.53% on VDD and 1.43% on VSS at 188 mW (estimate)
-   * - drc, lvs
+   * - drc, lvs, routing
      - fail only on their stale pending rows, which are now removed
-     - no marker in the judged rules in 157 of 782 windows (122,786 in 18 rules that stock blocks break too); no short or open
+     - no marker in the judged rules in 157 of 782 windows (122,786 in 18 rules that stock blocks break too); no short or open; every routing rule item passes
    * - bench, coverage, mutants
      - open on the listed rows
      - 14 of 16 bench items, the backlog (945) and record-pairs (852) runs failing
@@ -157,14 +157,24 @@ figures as the ECO's extraction (``6_report.log``)::
    * - clocks
      - open
      - 14 of 16 items; clock slew up to 194 ps at TT (limit 60) on 48 of 30,499 clock pins, worst at predicate 2's constant flops
+   * - record
+     - fail, now listed
+     - ``runs/signoff.csv`` still holds the third pass's figures; this run's are to be recorded after the ECO
 
 The worst setup path runs from the packer's rewind register to the record
 buffer's fetch select::
 
    fail setup/func/SS: -0.41345 ns (at least 0), u_pack.rewind$_DFF_P_/QN to u_recbuf.fetch_select[1][119]$_SDFFCE_PN0P_/D; 1417 of 63729 endpoints miss, by 130.3 ns in all
 
-The run's routing and exceptions checks had not ended when this record was
-first written, and their results follow below once they are read.
+The run took 57 minutes and ended::
+
+   SIGNOFF FAIL jpf-base (not signed off): 17 passed; failed: gatesim, routing, drc, lvs, record; open: bench, coverage, mutants, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The lock is not applicable in a clone outside the project's folder; on the
+checkout it passes (2 of 2 items). The project's own checks then passed on
+``6_final.odb``: the scan shift through all 12 chains (30,483 flops), the
+four-state reset, the SLVT share (14.0%), the verdict latency (13 and 17
+cycles), the pin and macro positions and the floorplan check (50.9%).
 
 SRAM stage registers beside their pins (trial)
 ----------------------------------------------

@@ -505,7 +505,7 @@ give the figure.
      - 168,910 cells after synthesis, 53.5% utilization
    * - Thirteenth pass sign-off, base (``21_thirteenth_pass_signoff.rst``)
      - RTL ``a540d43``, flow ``617b210``
-     - detailed route, fill and the whole sign-off on the router's database; the ECO did not end
+     - detailed route, fill and the whole sign-off on the router's database (SIGNOFF FAIL); the ECO did not end
      - -413.5 at SS, -210.2 at TT, -97.4 at FF (sign-off)
      - -130.3 at SS
      - -28.0 ps at FF (163 endpoints), -5.9 ps at TT

@@ -9,16 +9,17 @@ ASAP7 at 1.06 GHz with 16 SRAM macros, built with OpenROAD-flow-scripts.
 
 ![Base after the thirteenth pass's detailed route and fill, RTL a540d43: macros purple, flip-flops green, other cells and fill blue, keep-out red, pins orange](runs/routed_thirteenth_pass.png)
 
-The design is **not signed off**. Main's RTL is that of `a540d43`. Its bench
-passes every run of both revisions except two listed rate cases in which
-short records follow a long one. The base's layout of that RTL, the
-thirteenth pass, routed without a violation, and the whole sign-off ran on
-the router's database (`runs/21_thirteenth_pass_signoff.rst`), because the
-flow's timing ECO did not reach its end. Thirteen passes have missed the
+The design is **not signed off**. Main's RTL is that of `a540d43`. Its
+bench passes every run of both revisions except two listed rate cases in
+which short records follow a long one. The base's layout of that RTL, the
+thirteenth pass, routed without a violation. The flow's timing ECO did not
+reach its end, so the whole sign-off ran on the router's database
+(`runs/21_thirteenth_pass_signoff.rst`) and ended in `SIGNOFF FAIL`. DRC,
+LVS, the routing rules, IR drop, equivalence and crossings pass there, and
+setup misses by 413 ps at the slow corner. Thirteen passes have missed the
 clock, each for a cause that the next one mended, so this is the best
-routed database of the current RTL, and setup misses by 413 ps at the slow
-corner on it. The final revision's layout has not been routed. `signoff/pending` lists each miss with its
-cause.
+routed database of the current RTL. The final revision's layout has not
+been routed. `signoff/pending` lists each miss with its cause.
 
 The final revision (array-index steps) is a patch set in `eco/` on the base
 RTL and testbench. `make signoff VARIANT=final` builds and signs it off with
@@ -47,7 +48,7 @@ that rest on the SRAMs' typical-only Liberty are estimates.
 | Setup at placement, `core_clk` (SS) | WNS no worse than -47 ps | -71.4 ps (TNS -0.61 ns) after detailed placement and repair, from -376.8 ps | thirteenth pass | missed |
 | Clock tree (SS, placement parasitics) | skew about 60 ps for `core_clk`, 40 ps for `host_clk`; slew 60 ps | `core_clk` registers 540.5 to 602.1 ps (61.6 ps), gated registers 552.1 to 602.9 ps, SRAMs 494.5 to 568.3 ps, ahead of them by design; `host_clk` 141.4 to 159.7 ps (18.4 ps); clock slew at most 57.7 ps | thirteenth pass | met at this stage |
 | Hold and setup after the tree stage (SS and FF, placement parasitics) | no endpoint | hold +4.79 ps after 2,826 hold buffers; setup -46.9 ps (21 endpoints, TNS -0.53 ns) | thirteenth pass | hold met, setup missed |
-| Scan shift through the 12 chains | every bit through | 30,483 flops in 12 chains, every bit out as shifted in | `make check-scan` on the thirteenth pass's `4_cts.odb` | met |
+| Scan shift through the 12 chains | every bit through | 30,483 flops in 12 chains, every bit out as shifted in | `make check-scan` in the thirteenth pass sign-off, on `6_final.odb` | met |
 | Global routing | no overflow | none after 18 passes (33 minutes), 2,832,323 um of wire | thirteenth pass | met |
 | Timing on the global route (SS) | nearly met before detailed routing | before the stage's repair setup -416.6 ps (1,572 endpoints) and hold -63.5 ps (2,189 endpoints), gated registers 585.8 to 707.2 ps with up to 183.0 ps of clock slew; at the stage's end setup -286.2 ps (TNS -53.9 ns) and hold -25.3 ps, with the registers spread over 122.4 ps | thirteenth pass | open |
 | Verdict latency | 16 cycles, 12 + ceil(n/4) above four events | 13 cycles for a last chunk of four events, 17 for the review's 20-event chunk (limit 17) | `make check-latency` on `a540d43` | met |
@@ -58,12 +59,12 @@ that rest on the SRAMs' typical-only Liberty are estimates.
 | Clocks, routed | sign-off's clock items, among them clock slew of at most 60 ps | 14 of 16 items; clock slew up to 194 ps at TT on 48 of 30,499 clock pins, at gated predicate registers, in both modes | thirteenth pass sign-off | missed (listed) |
 | Slew and capacitance | Liberty's and the SDC's limits | 481 pins over the 320 ps slew limit at SS (worst 906 ps), 2 hold buffers over capacitance (36.5 fF against 23.0) | thirteenth pass sign-off | missed (listed) |
 | DRC | no class of error beyond a stock block's | none in the judged rules, in 157 of 782 windows; 122,786 markers in 18 rules that stock blocks break too | thirteenth pass sign-off | met |
-| Routing rules | the technology LEF's rules | 39 of 43 rule items fail on the router's violations | third pass | open |
+| Routing rules | the technology LEF's rules | every rule item passes | thirteenth pass sign-off | met |
 | LVS | every pin and port on its net | no short or open; the kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins | thirteenth pass sign-off | met |
 | Static IR drop | at most 3% per rail | 1.53% on VDD, 1.43% on VSS at 188 mW (estimate) | thirteenth pass sign-off | met |
-| SLVT share | at most 35% of cells | 13.5% | `make check-threshold` on the third pass | met |
+| SLVT share | at most 35% of cells | 14.0% (24,149 of 172,698 cells) | `make check-threshold` in the thirteenth pass sign-off | met |
 | Crossings | every crossing listed with its scheme | 12 of 12 items | thirteenth pass sign-off | met |
-| Pin and macro positions | as in the committed reference | 718 pins, 16 macros and the outline as in the reference | `make check-positions` on the third pass | met |
+| Pin and macro positions | as in the committed reference | 718 pins, 16 macros and the outline as in the reference | `make check-positions` in the thirteenth pass sign-off | met |
 
 The final revision:
 
