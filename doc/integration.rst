@@ -12,9 +12,12 @@ document, and the function, floorplan and budgets in the specification.
 
 The block is not signed off yet. Figures marked "third pass" come from the
 views that ``make handoff`` built on the routed database of the third pass
-(``runs/07_third_full_pass.rst``, commit ``6932ba5``, RTL ``80c1d2c``), whose
-layout still has routing violations and misses setup and hold inside the
-block. Pins, outline, keep-out and supply pins are fixed and will not move.
+(``runs/07_third_full_pass.rst``, commit ``6932ba5``, RTL ``80c1d2c``).
+Figures marked "thirteenth pass" come from the sign-off run on the
+thirteenth pass's routed base (``runs/21_thirteenth_pass_signoff.rst``, RTL
+``a540d43``), which routed without a violation but misses setup and hold
+inside the block, because the flow's timing ECO has not yet run to its end
+on it. Pins, outline, keep-out and supply pins are fixed and will not move.
 Figures that the closure run will give are marked "closure run" and name the
 file that they will be read from.
 
@@ -114,15 +117,19 @@ is at most 3% on each rail.
 
    * - Figure
      - Third pass
+     - Thirteenth pass
      - Closure run
    * - Power at the workload (typical corner)
      - 183 mW
+     - 188 mW
      - to be read from sign-off's ``power_mw`` on the closure run
    * - Static drop inside the block, ``VDD``
      - 1.57%
+     - 1.53%
      - to be read from sign-off's ``ir_drop_pct`` on the closure run
    * - Static drop inside the block, ``VSS``
      - 1.63%
+     - 1.43%
      - as above
 
 These figures rest on the SRAMs' typical-only Liberty and on the
