@@ -189,10 +189,14 @@ the timing models, with extracted parasitics:
    * - Figure
      - Third pass, SS
      - Third pass, FF
+     - Thirteenth pass, SS
+     - Thirteenth pass, FF
      - Closure run
    * - ``core_clk`` mean arrival at the registers
      - 478
      - 309
+     - 534
+     - 344
      - to be read from the line "Mean clock arrival at the registers" in
        ``model_ss.log`` and ``model_ff.log`` under
        ``build/handoff/work/base/logs/`` of the closure run's
@@ -200,19 +204,27 @@ the timing models, with extracted parasitics:
    * - ``core_clk`` clock tree path, min to max
      - 390 to 610
      - 255 to 412
+     - 448 to 686
+     - 287 to 470
      - to be read from the ``core_clk`` pin of ``jpf_ss.lib`` and
        ``jpf_ff.lib`` of the closure run
    * - ``host_clk`` mean arrival at the registers
      - 121
      - 80
+     - 100
+     - 63
      - as for ``core_clk``
    * - ``host_clk`` clock tree path, min to max
      - 96 to 147
      - 58 to 111
+     - 88 to 116
+     - 55 to 78
      - as for ``core_clk``
 
-The third pass's clock trees are not final, so the chip should balance to the
-closure run's figures, not these.
+The thirteenth pass's figures come from ``make -j1 handoff`` on its routed
+base, before any ECO, and the clock tree paths span the rising and falling
+values of the model's clock pin. Neither pass's clock trees are final, so
+the chip should balance to the closure run's figures, not these.
 
 Resets
 ------

@@ -176,6 +176,11 @@ checkout it passes (2 of 2 items). The project's own checks then passed on
 four-state reset, the SLVT share (14.0%), the verdict latency (13 and 17
 cycles), the pin and macro positions and the floorplan check (50.9%).
 
+``make -j1 handoff`` then wrote every hand-off view of the base from this
+``6_final.odb`` in about 14 minutes (GDS, netlist, pins, LEF, the three
+SPEF files, both modes' SDC and the SS and FF timing models). The
+integration notes give the models' clock figures beside the third pass's.
+
 SRAM stage registers beside their pins (trial)
 ----------------------------------------------
 
