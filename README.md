@@ -64,7 +64,7 @@ that rest on the SRAMs' typical-only Liberty are estimates.
 | Static IR drop | at most 3% per rail | 1.53% on VDD, 1.43% on VSS at 188 mW (estimate) | thirteenth pass sign-off | met |
 | SLVT share | at most 35% of cells | 14.0% (24,149 of 172,698 cells) | `make check-threshold` in the thirteenth pass sign-off | met |
 | Crossings | every crossing listed with its scheme | 12 of 12 items | thirteenth pass sign-off | met |
-| Equivalence and netlist structure | RTL, synthesized and routed netlists equal; sign-off's structure items | 6 of 6 and 6 of 6 items | thirteenth pass sign-off | met |
+| Equivalence and netlist structure | routed netlist equal to the synthesized one and to the RTL (functional mode); no latch, loop or badly driven net | equiv, rtl and structure 6 of 6 items each | thirteenth pass sign-off | met |
 | Gate-level simulation | the bench on the synthesized and routed netlists | 20 of 24 items, the two listed rate runs failing on both netlists | thirteenth pass sign-off | open (listed) |
 | Hand-off views | GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC of both modes | all written from `6_final.odb` (`doc/integration.rst`) | `make -j1 handoff` in the thirteenth pass sign-off | met on the router's database |
 | Whole sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`, with slack, clocks, electrical, the rate runs and the record listed | thirteenth pass sign-off | missed |
