@@ -48,7 +48,7 @@ The ECO
 
 ``flow/eco.tcl`` had run to its end only on the flow's ``gcd`` example. On
 this design it did not reach its end in four runs, so the sign-off below
-ran on the router's own database.
+ran on the router's own database. A fifth run ended, with worse setup.
 
 ``9b9f221`` stops the ECO's own detailed route after iteration 30, before
 the ECO started. On the tenth pass the router's stubborn-tile iterations 43
@@ -110,7 +110,29 @@ No pin stopped a later try once its net had lost its wire. We stopped that
 run in its fourth try, since at that rate the ECO would not end in time for
 the sign-off. ``d973f28`` removes the wires of all 376 scan-enable nets of
 the queue arrays before the incremental global route, and keeps the retry
-for other pins, up to eight tries. It has not run yet.
+for other pins, up to eight tries.
+
+A fifth run with ``d973f28``, after the sign-off run below, reached its
+end. Its route stopped on no pin and left no violation after iteration 9
+(68,955, 9,035 and 6,726 after iterations 0 to 2). Hold then nearly met,
+but setup came out 717 ps worse than on the router's database
+(``5_2_eco.rpt``)::
+
+                                      before        after
+   setup WNS slow (ps)                -413.5      -1130.9
+   setup TNS slow (ps)             -130287.0    -403068.3
+   setup WNS fast (ps)                 -97.4       -706.7
+   hold WNS fast (ps)                  -28.0         -6.5
+   hold TNS fast (ps)                -1117.9         -8.7
+   slew violations                       481          616
+   capacitance violations                  2           11
+   router violations                       0            0
+
+The ECO's database is therefore worse than the router's, and the router's
+stays the best routed database of this RTL. We have not yet read the
+ECO's worst paths. The 376 scan-enable nets that it routes again drive
+about 11,000 pins, and new wires on them or on the 5,810 changed nets can
+be longer than the wires that they replace.
 
 The route's violation count in its iteration 0 was also far higher than the
 5,810 changed nets would suggest (44,414 at half of the iteration in the
@@ -239,10 +261,10 @@ memory ran out, so we have no global-route timing for it.
 What failed or was not run
 --------------------------
 
-The ECO did not reach its end in any of its four runs, so its sizing, slew
-buffers and hold buffers are not in the signed-off database. ``d973f28``,
-which removes the queue's scan-enable wires before the ECO's route, has not
-run.
+The ECO did not reach its end in its first four runs, so its sizing, slew
+buffers and hold buffers are not in the signed-off database. Its fifth run,
+with ``d973f28``, ended without a router violation but 717 ps worse in
+setup, and its cause is not yet read.
 
 The final revision has no route. Its detailed route was started twice
 beside the base's runs, from the thirteenth pass's ``5_1_grt.odb``. The

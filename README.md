@@ -137,10 +137,12 @@ Each miss has its row in `signoff/pending`, with its cause.
   leaves across a macro down to 16 and the tree stage's setup from -46.9 to
   -27.7 ps, but placement repair ended 101 ps worse, and the trial did not
   reach its global route.
-- The flow's ECO (`flow/eco.tcl`) has not reached its end on this design.
-  Its detailed route stopped on scan-enable pins without access (DRT-1231)
-  in the descriptor queue, one new pin for each try. From `d973f28` it
-  removes those nets' wires before it routes, which has not run yet.
+- The flow's ECO (`flow/eco.tcl`) reached its end on this design only in a
+  fifth run, after the sign-off run, once it removed the descriptor queue's
+  scan-enable wires before its route (`d973f28`). Its route then ended
+  without a violation and hold nearly met (-6.5 ps at FF), but setup came
+  out 717 ps worse (-1,130.9 ps at SS), so the router's database stays the
+  best one. The cause of that loss is not yet read.
 - The final revision has no route. Detailed routing peaks near 47 GB, so on
   this machine each revision has to route with nothing of size beside it.
 - The backlog case (945) and the record-pairs case (852) miss the 999 of the
