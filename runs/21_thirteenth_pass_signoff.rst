@@ -129,10 +129,19 @@ but setup came out 717 ps worse than on the router's database
    router violations                       0            0
 
 The ECO's database is therefore worse than the router's, and the router's
-stays the best routed database of this RTL. We have not yet read the
-ECO's worst paths. The 376 scan-enable nets that it routes again drive
-about 11,000 pins, and new wires on them or on the 5,810 changed nets can
-be longer than the wires that they replace.
+stays the best routed database of this RTL. A first reading of the worst
+core_clk path on the ECO's database, with its own extraction, points at
+wires that the ECO's route made long. In the packer's record registers one
+AO22 gate now drives 78.5 fF with 300 ps of slew, and the buffer after it
+takes 491 ps::
+
+     2   78.5  299.6   65.0 1030.6 v _146071_/Y (AO22x2_ASAP7_75t_SL)
+     2    2.9   62.9  491.3 1521.8 v rebuffer6031/Y (BUFx6f_ASAP7_75t_SL)
+    10  110.6   55.2   51.7 1704.2 v _234852_/Y (BUFx4f_ASAP7_75t_SL)
+
+We have not yet found whether these nets are among the 5,810 that the ECO
+routes again or the 376 scan-enable nets, nor why their new wires are so
+long.
 
 The route's violation count in its iteration 0 was also far higher than the
 5,810 changed nets would suggest (44,414 at half of the iteration in the
