@@ -792,6 +792,34 @@ module jpf_recbuf
     end
   end
 
+  // Entries read again after a rewind. Their records went by before the
+  // host reset, so their chunk numbers can lie any distance behind received
+  // and would read as later chunks where they bound oldest or are taken for
+  // a candidate. Until the head has passed the last of them, reached is
+  // oldest, so oldest holds and a candidate takes oldest. A second rewind
+  // among them keeps the end of the first.
+  position_t replay_end;
+  position_t replay_left;
+  logic      replaying;
+
+  assign replay_left = replay_end - head;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      replaying <= 1'b0;
+    end else if (rewind) begin
+      replaying <= (replaying ? replay_end : head) != resume;
+    end else if (replaying) begin
+      replaying <= replay_left > position_t'(consume);
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (rewind && !replaying) begin
+      replay_end <= head;
+    end
+  end
+
   // Free chunks. The oldest chunk still needed is registered. It only moves
   // forward, so a value a cycle old frees fewer chunks, never more. It holds
   // while the head descriptor is still in the queue, to keep the queue's
@@ -804,7 +832,9 @@ module jpf_recbuf
   position_t   queue_room;
 
   always_comb begin
-    if (pack_active) begin
+    if (replaying) begin
+      reached = oldest;
+    end else if (pack_active) begin
       reached = pack_chunk;
     end else if (prefetched != 2'd0) begin
       reached = prefetch_span[0][31:21];
@@ -818,7 +848,8 @@ module jpf_recbuf
       reached = received;
     end
     // Both lie within 2,048 chunks behind received, unless the resume chunk
-    // is marked as passed, so the later one is the one nearer to it.
+    // is marked as passed or the head is among entries read again, so the
+    // later one is the one nearer to it.
     bound = pack_holding ? resume_chunk : reached;
     bound_used = received - bound;
     oldest_next = bound_used < used && !(pack_holding && resume_passed) ? bound : oldest;
