@@ -183,6 +183,9 @@ module jpf_recbuf
   logic        resume_passed;
   logic [10:0] reached;
   logic [10:0] oldest;
+  position_t   replay_end;
+  position_t   replay_left;
+  logic        replaying;
 
   // The tail's four possible next values are ready before the group's count
   // of record ends, which arrives late, picks one.
@@ -599,7 +602,7 @@ module jpf_recbuf
   assign settled = !sent_valid && skip_left == '0;
   assign promote = settled && candidate_count != 2'd0 && !candidate_lead[8];
   assign candidates_left = candidate_count - 2'(promote);
-  assign capture = settled && candidates_left != 2'(CANDIDATES)
+  assign capture = settled && !replaying && candidates_left != 2'(CANDIDATES)
                 && (candidate_count == 2'd0 || position_t'(head - newest) >= position_t'(CANDIDATE_SPACING));
 
   always_ff @(posedge clock) begin
@@ -795,13 +798,9 @@ module jpf_recbuf
   // Entries read again after a rewind. Their records went by before the
   // host reset, so their chunk numbers can lie any distance behind received
   // and would read as later chunks where they bound oldest or are taken for
-  // a candidate. Until the head has passed the last of them, reached is
-  // oldest, so oldest holds and a candidate takes oldest. A second rewind
-  // among them keeps the end of the first.
-  position_t replay_end;
-  position_t replay_left;
-  logic      replaying;
-
+  // a candidate. Until the head has passed the last of them, oldest holds
+  // and no candidate is taken. A second rewind among them keeps the end of
+  // the first.
   assign replay_left = replay_end - head;
 
   always_ff @(posedge clock) begin
@@ -832,9 +831,7 @@ module jpf_recbuf
   position_t   queue_room;
 
   always_comb begin
-    if (replaying) begin
-      reached = oldest;
-    end else if (pack_active) begin
+    if (pack_active) begin
       reached = pack_chunk;
     end else if (prefetched != 2'd0) begin
       reached = prefetch_span[0][31:21];
@@ -852,7 +849,7 @@ module jpf_recbuf
     // later one is the one nearer to it.
     bound = pack_holding ? resume_chunk : reached;
     bound_used = received - bound;
-    oldest_next = bound_used < used && !(pack_holding && resume_passed) ? bound : oldest;
+    oldest_next = bound_used < used && !(pack_holding && resume_passed) && !replaying ? bound : oldest;
   end
 
   always_ff @(posedge clock) begin
