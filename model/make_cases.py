@@ -45,6 +45,19 @@ STATUS_WAIT_BEFORE = 35
 STATUS_WAIT_AFTER = 38
 STATUS_WAIT_PASSING_CHUNKS = 100
 
+# The status_wait_reset case: failing records of 800 bytes before and after
+# one passing record of 2,913 bytes at lane 24 of chunk 3,750
+STATUS_WAIT_RESET_BEFORE = 150
+STATUS_WAIT_RESET_AFTER = 50
+STATUS_WAIT_RESET_FAILING = 800
+STATUS_WAIT_RESET_PASSING = 2913
+STATUS_WAIT_RESET_LANE = 24
+
+# Cases of status_wait_reset_random, from which the bench draws its episodes,
+# and the seed of the first
+STATUS_WAIT_RESET_CASES = 16
+STATUS_WAIT_RESET_SEED = 0x5EED0038
+
 
 class Raw:
     """A literal that goes into the stream as it stands."""
@@ -1560,6 +1573,67 @@ def case_status_wait_candidate():
     return status_wait_stream(True)
 
 
+def filled_record(key, fill, length):
+    return '{"%s":"%s"}' % (key, fill * (length - 8))
+
+
+def case_status_wait_reset():
+    # A status request, 150 failing records in chunks 0 to 3,749, 24 spaces,
+    # a passing record in chunks 3,750 to 3,841 and 50 more failing records.
+    # The bench resets the host after the input has stopped, so that the
+    # queue rewinds to the status request and reads the failing records again.
+    stream = Stream()
+    stream.config(recovery_configuration().beats())
+    stream.status()
+    for index in range(STATUS_WAIT_RESET_BEFORE):
+        stream.raw(filled_record("c", "f", STATUS_WAIT_RESET_FAILING))
+    assert stream.position == 3750 * jpf.CHUNK_BYTES
+    stream.spaces(STATUS_WAIT_RESET_LANE)
+    stream.raw(filled_record("a", "p", STATUS_WAIT_RESET_PASSING))
+    assert (stream.position - 1) // jpf.CHUNK_BYTES == 3841
+    for index in range(STATUS_WAIT_RESET_AFTER):
+        stream.raw(filled_record("c", "f", STATUS_WAIT_RESET_FAILING))
+    beats = stream.finish()
+
+    def check(result):
+        assert verdict_count(result, "failed") == STATUS_WAIT_RESET_BEFORE + STATUS_WAIT_RESET_AFTER
+        assert verdict_count(result, "passed") == 1
+        assert len(result.status) == 1
+        assert bytes(word & 0xFF for word in result.record_bytes) \
+            == filled_record("a", "p", STATUS_WAIT_RESET_PASSING).encode("latin-1")
+    return beats, check
+
+
+def case_status_wait_reset_random(episode):
+    # A status request, up to 4,000 chunks of failing records of 16 to 32
+    # chunks, a passing record of up to 3,200 bytes at a random lane, and up
+    # to 2,500 more chunks of failing records.
+    generator = random.Random(STATUS_WAIT_RESET_SEED + episode)
+    stream = Stream()
+    stream.config(recovery_configuration().beats())
+    stream.status()
+
+    def failing_records(chunks):
+        end = stream.position + chunks * jpf.CHUNK_BYTES
+        while stream.position < end:
+            stream.raw(filled_record("c", "f", generator.randint(16, 32) * jpf.CHUNK_BYTES))
+
+    failing_records(generator.randint(0, 4000))
+    stream.pad_to_lane(generator.randrange(jpf.CHUNK_BYTES))
+    passing = filled_record("a", "p", generator.randint(9, 3200))
+    stream.raw(passing)
+    failing_records(generator.randint(0, 2500))
+    beats = stream.finish()
+
+    def check(result):
+        assert verdict_count(result, "passed") == 1
+        assert len(result.status) == 1
+        assert bytes(word & 0xFF for word in result.record_bytes) == passing.encode("latin-1")
+        record = next(record for record in result.records if record.verdict == "passed")
+        return "passing record of %d bytes from chunk %d" % (len(passing), record.start // jpf.CHUNK_BYTES)
+    return beats, check
+
+
 def transition_hold_configuration():
     # Key "a" in class 5, every transition row zero, and state 1 of automaton
     # 0 accepting, so only a row that steps automaton 0 lets a record pass.
@@ -1788,12 +1862,17 @@ CASE_BUILDERS = {
     "resume_rewind": case_resume_rewind,
     "status_wait": case_status_wait,
     "status_wait_candidate": case_status_wait_candidate,
+    "status_wait_reset": case_status_wait_reset,
     "sweep": case_sweep,
     "transition_hold": case_transition_hold,
     "transition_hold_reset": case_transition_hold_reset,
     "values": case_values,
     "workload": case_workload,
 }
+
+for episode in range(STATUS_WAIT_RESET_CASES):
+    CASE_BUILDERS["status_wait_reset_random/%02d" % episode] = \
+        lambda episode=episode: case_status_wait_reset_random(episode)
 
 # The final revision's cases, beside the base's
 import final_cases  # noqa: E402

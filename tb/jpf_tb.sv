@@ -106,6 +106,21 @@ module jpf_tb;
   localparam int STATUS_WAIT_LATE_CYCLES = 500;
   localparam int STATUS_WAIT_CHUNKS = 2144;
 
+  // The status_wait_reset test: core cycles without a host credit before the
+  // host reset, the passing record's last chunk, and the most chunks that the
+  // input may take before the fabric has a byte of it, its first chunk 3,750
+  // and the record buffer's 1,024
+  localparam int STATUS_WAIT_RESET_CYCLES = 10000;
+  localparam int STATUS_WAIT_RESET_LAST = 3841;
+  localparam int STATUS_WAIT_RESET_CHUNKS = 4774;
+
+  // The status_wait_reset_random test: episodes of a run, drawn from the
+  // generator's cases, and the core cycles without a chunk taken at which the
+  // input counts as stopped
+  localparam int STATUS_WAIT_RESET_CASES = 16;
+  localparam int STATUS_WAIT_RESET_EPISODES = 20;
+  localparam int STATUS_WAIT_RESET_STOPPED = 200;
+
   real     core_period_ns;
   string   test;
   int      seed;
@@ -1132,6 +1147,8 @@ module jpf_tb;
     run_host_resets_in_traffic();
     run_resume_rewind();
     run_status_waits();
+    run_status_wait_reset();
+    run_status_wait_reset_random();
   endtask
 
   task automatic next_recovery_case();
@@ -1275,33 +1292,13 @@ module jpf_tb;
     fabric.credit_limit = 255;
   endtask
 
-  // A status beat waits in the egress FIFO while the host gives no credit
-  // from its reset after the configuration on, and the input runs 1,316
-  // chunks of failing records past a passing record of 100 chunks in chunks
-  // 1,120 to 1,219. The record's chunks must stay held until the fabric has
-  // a byte of it, so the input stops within the record buffer's 1,024 chunks
-  // of its first chunk. In status_wait_candidate a passing record of two
-  // beats and 30 short failing records come before the status request. The
-  // host gives one credit while the input waits behind the first, so that
-  // resume candidates taken after it wait through the status beat, and later
-  // two credits for its second beat and the status beat alone, so that a
-  // candidate moves up while the long passing record is held.
-  task automatic run_status_wait(input string name, input int early_credits, input int late_credits,
-                                 input string check);
-    int errors_start;
+  // A case after a core reset: its configuration, then a host reset, after
+  // which the host gives no credit
+  task automatic start_without_credit(input string name);
     int first_other;
-    int beats_before;
-    int held;
-    int most;
-    int waited;
-    int last_start;
-    bit scenario;
-    errors_start = total_errors();
     core_reset(RESET_MIN_NS);
     core_cycles(12);
     full_rate();
-
-    // Configuration, then the host reset
     storage.load_case(name);
     first_other = 0;
     while (storage.beat_kind(first_other) == 2'd1) begin
@@ -1316,6 +1313,30 @@ module jpf_tb;
     fabric.credit_hold = 1'b1;
     host_reset(RESET_MIN_NS);
     fabric.expect_case(name);
+  endtask
+
+  // A status beat waits in the egress FIFO while the host gives no credit
+  // from its reset after the configuration on, and the input runs 1,316
+  // chunks of failing records past a passing record of 100 chunks in chunks
+  // 1,120 to 1,219. The record's chunks must stay held until the fabric has
+  // a byte of it, so the input stops within the record buffer's 1,024 chunks
+  // of its first chunk. In status_wait_candidate a passing record of two
+  // beats and 30 short failing records come before the status request. The
+  // host gives one credit while the input waits behind the first, so that
+  // resume candidates taken after it wait through the status beat, and later
+  // two credits for its second beat and the status beat alone, so that a
+  // candidate moves up while the long passing record is held.
+  task automatic run_status_wait(input string name, input int early_credits, input int late_credits,
+                                 input string check);
+    int errors_start;
+    int beats_before;
+    int held;
+    int most;
+    int waited;
+    int last_start;
+    bit scenario;
+    errors_start = total_errors();
+    start_without_credit(name);
     last_start = fabric.record_starts[fabric.record_starts.size() - 1];
     beats_before = fabric.beats;
     storage.pause_at = -1;
@@ -1359,6 +1380,100 @@ module jpf_tb;
   task automatic run_status_waits();
     run_status_wait("status_wait", 0, 0, "status_beat_wait_keeps_passing_record");
     run_status_wait("status_wait_candidate", 1, 2, "status_beat_wait_keeps_resume_candidates");
+  endtask
+
+  // The status beat waits while 150 failing records in chunks 0 to 3,749, a
+  // passing record in chunks 3,750 to 3,841 and failing records after it go
+  // in, until the input stops at chunk 4,774. A host reset then rewinds the
+  // queue to the status beat, and the head reads the failing records'
+  // descriptors again, whose chunks lie up to 4,774 chunks behind. The
+  // record's chunks must stay held, and the status beat and then the record
+  // must arrive whole.
+  task automatic run_status_wait_reset();
+    int errors_start;
+    int beats_before;
+    int held;
+    int most;
+    int waited;
+    int last_start;
+    bit scenario;
+    errors_start = total_errors();
+    start_without_credit("status_wait_reset");
+    last_start = fabric.record_starts[fabric.record_starts.size() - 1];
+    beats_before = fabric.beats;
+    storage.pause_at = -1;
+
+    // No credit, then the host reset and a credit every host_clk cycle
+    core_cycles(STATUS_WAIT_RESET_CYCLES);
+    held = storage.chunks;
+    scenario = fabric.beats == beats_before && held > STATUS_WAIT_RESET_LAST;
+    $display("status_wait_reset: %0d chunks taken while the host gave no credit", held);
+    if (held > STATUS_WAIT_RESET_CHUNKS) begin
+      fail($sformatf("status_wait_reset: the input took %0d chunks while the passing record of chunks 3,750 to 3,841 waited for the host, more than %0d",
+                     held, STATUS_WAIT_RESET_CHUNKS));
+    end
+    most = held;
+    host_reset(RESET_MIN_NS);
+    fabric.credit_hold = 1'b0;
+    waited = 0;
+    while (fabric.byte_position <= last_start && waited < 20000) begin
+      @(posedge core_clk);
+      most = storage.chunks > most ? storage.chunks : most;
+      waited++;
+    end
+    if (most > held && most > STATUS_WAIT_RESET_CHUNKS) begin
+      fail($sformatf("status_wait_reset: the input took %0d chunks before the fabric had a byte of the passing record, more than %0d",
+                     most, STATUS_WAIT_RESET_CHUNKS));
+    end
+    drain("status_wait_reset");
+    named_check("host_reset_after_status_wait_keeps_passing_record", errors_start, scenario);
+  endtask
+
+  // Episodes drawn from the status_wait_reset_random cases. Each starts with
+  // no host credit, and its case is a status request, failing records, a
+  // passing record at a random lane and more failing records. Once the input
+  // has stopped, the host gives a few credits and waits, in about half the
+  // episodes resets and again gives a few credits and waits, and then gives a
+  // credit every cycle.
+  task automatic run_status_wait_reset_random();
+    int errors_start;
+    int stopped;
+    int held;
+    int resets;
+    int credits;
+    int credits_after;
+    bit reset;
+    string name;
+    errors_start = total_errors();
+    resets = 0;
+    for (int episode = 0; episode < STATUS_WAIT_RESET_EPISODES; episode++) begin
+      name = $sformatf("status_wait_reset_random/%02d", $urandom_range(STATUS_WAIT_RESET_CASES - 1));
+      start_without_credit(name);
+      storage.pause_at = -1;
+      stopped = 0;
+      while (!storage.finished() && stopped < STATUS_WAIT_RESET_STOPPED) begin
+        @(posedge core_clk);
+        stopped = storage.credits == 0 ? stopped + 1 : 0;
+      end
+      held = storage.chunks;
+
+      credits = $urandom_range(3);
+      reset = $urandom_range(1) == 1;
+      credits_after = reset ? $urandom_range(3) : 0;
+      $display("status_wait_reset_random: episode %0d, case %s, %0d chunks taken without a credit, credits %0d%s",
+               episode, name, held, credits, reset ? $sformatf(" and after a host reset %0d", credits_after) : "");
+      give_credits(credits);
+      core_cycles($urandom_range(3000, 500));
+      if (reset) begin
+        host_reset(random_length());
+        give_credits(credits_after);
+        core_cycles($urandom_range(3000, 500));
+        resets++;
+      end
+      fabric.credit_hold = 1'b0;
+      drain(name);
+    end
+    named_check("host_reset_after_random_status_waits", errors_start, resets > 0);
   endtask
 
   // Reset carried across the egress FIFO: the reset is asserted in each core
@@ -1459,6 +1574,8 @@ module jpf_tb;
         "reset_sweep":      run_reset_sweep();
         "resume_rewind":    run_resume_rewind();
         "status_wait":      run_status_waits();
+        "status_wait_reset": run_status_wait_reset();
+        "status_wait_reset_random": run_status_wait_reset_random();
         default:            fail({"unknown test ", test});
       endcase
     end
