@@ -42,14 +42,14 @@ that rest on the SRAMs' typical-only Liberty are estimates.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Sustained input rate (`bench_chunks_per_kcycle`) | at least 999 | 1000 | `signoff run --only lock,design,bench` on `33a5aa3` | met |
+| Sustained input rate (`bench_chunks_per_kcycle`) | at least 999 | 1000 | `signoff run --only lock,design,bench` on `debfa01` | met |
 | Review throughput cases (short records, array values, half-filled backlog) | at least 999 | 1000, 1000 and 1000 | same run | met |
 | Backlog with one short record a chunk (`+test=backlog`) | at least 999 | 945 over rounds 24 to 31; 944.4 to 945.1 at nine phases of the two clocks (`runs/22_status_wait.rst`) | same run | missed (listed) |
-| Record pairs (`+test=record_pairs`) | at least 999 | 852 over rounds 16 to 23; 852.3 to 853.2 at nine phases | same run | missed (listed) |
+| Record pairs (`+test=record_pairs`) | at least 999 | 852 over rounds 16 to 23; 852.3 to 853.2 at nine phases; 852.8 to 853.0 over rounds 40 to 99 once settled, at ten phases (`runs/25_replay_after_reset.rst`) | same run | missed (listed) |
 | Bench | every run passes | 14 of 16 items, the two listed rate runs failing | same run | open |
 | Coverage and mutants | 90% of lines and branches; 85% of 30 and 70% of 20 mutants | cannot run while a bench run fails; on a copy of `26ed57f` whose two listed runs only print their figures, 100% of 2,106 lines, 99.9% of branches (706 of 707), 30 of 30 and 19 of 20 mutants | `signoff run --only coverage,mutants` on that copy | open |
-| Cells | sign-off's bar of 150,000 without buffers and ties | 157,590 after synthesis, 140,501 as sign-off counts them; about three times the requirements' estimate of 50,000 | `signoff run --only size` on the fourteenth pass's synthesis | met |
-| Utilization (specification's measure) | 50% | 50.9% (23,869 um2 of scan netlist cells over 46,862 um2) | `make check-floorplan` on the fourteenth pass's `gpl.odb` | met within the check's 1% |
+| Cells | sign-off's bar of 150,000 without buffers and ties | 157,772 after synthesis, 140,708 as sign-off counts them; about three times the requirements' estimate of 50,000 | `signoff run --only size` on the fifteenth pass's synthesis | met |
+| Utilization (specification's measure) | 50% | 51.0% (23,883 um2 of scan netlist cells over 46,862 um2, 50.96%) | `make check-floorplan` on the fifteenth pass's `gpl.odb` | met within the check's 1% |
 | Floorplan and scan rules (keep-out, pin sides, macro rows, 12 chains) | as specified | all held | same run | met |
 | Setup at placement, `core_clk` (SS) | WNS no worse than -47 ps | -111.3 ps (TNS -11.3 ns) after detailed placement and repair, from -432.6 ps | fourteenth pass | missed |
 | Clock tree (SS, placement parasitics) | skew about 60 ps for `core_clk`, 40 ps for `host_clk`; slew 60 ps | `core_clk` registers 539.2 to 584.8 ps (45.6 ps), gated registers 546.9 to 595.3 ps, SRAMs 474.0 to 598.6 ps; `host_clk` 144.2 to 156.5 ps (12.2 ps); clock slew at most 59.6 ps | fourteenth pass | met at this stage |
@@ -57,8 +57,8 @@ that rest on the SRAMs' typical-only Liberty are estimates.
 | Scan shift through the 12 chains | every bit through | 30,483 flops in 12 chains, every bit out as shifted in | `make check-scan` in the thirteenth pass sign-off, on `6_final.odb` | met |
 | Global routing | no overflow | one gcell one track over after the 50 passes that the flow allows (GRT-0116), at the west edge of the descriptor queue's first array, so the stage stopped; the thirteenth pass's route had none after 18 passes | fourteenth pass | missed |
 | Timing on the global route (SS) | nearly met before detailed routing | before the stage's repair setup -416.6 ps (1,572 endpoints) and hold -63.5 ps (2,189 endpoints), gated registers 585.8 to 707.2 ps with up to 183.0 ps of clock slew; at the stage's end setup -286.2 ps (TNS -53.9 ns) and hold -25.3 ps, with the registers spread over 122.4 ps | thirteenth pass | open |
-| Verdict latency | 16 cycles, 12 + ceil(n/4) above four events | 13 cycles for a last chunk of four events, 17 for the review's 20-event chunk (limit 17) | `make check-latency` on `deceaee` | met |
-| Four-state reset simulation (Icarus) | no control output unknown after reset | `in_credit`, `out_valid` and the beat fields known in every cycle after reset | `make check-reset` on `deceaee` | met |
+| Verdict latency | 16 cycles, 12 + ceil(n/4) above four events | 13 cycles for a last chunk of four events, 17 for the review's 20-event chunk (limit 17) | `make check-latency` on `a11a848` | met |
+| Four-state reset simulation (Icarus) | no control output unknown after reset | `in_credit`, `out_valid` and the beat fields known in every cycle after reset | `make check-reset` on `a11a848` | met |
 | Die area (sign-off goal) | 73,765 to 73,766 um2 | 73,765.5 um2 (331.56 x 222.48 um) | third pass | met |
 | Detailed routing | to the router's own end | no violation after iteration 13 of 16 (2 h 21 min, peak 46.9 GB), 2,452,513 um of wire | thirteenth pass sign-off | met |
 | Setup and hold, routed (SS, TT, FF; `func` and `shift`) | no negative slack | setup in `func` -413.5 ps at SS (1,417 endpoints, TNS -130.3 ns), -210.2 ps at TT, -97.4 ps at FF; hold -28.0 ps at FF (163 endpoints), -5.9 ps at TT (4 endpoints), met at SS | thirteenth pass sign-off, on the router's database | missed (listed) |
@@ -80,10 +80,10 @@ The final revision:
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Bench | as the base | 14 of 16 items, the base's two listed rate runs failing (945 and 852); every array-index rate case 1000 | `signoff run signoff/jpf_final.toml --only design,bench` on `33a5aa3` | open with the base's rows |
-| Cells | sign-off's bar of 150,000 | 169,031 after synthesis; 150,370 as sign-off counts them, 370 over the bar | `signoff run signoff/jpf_final.toml --only size` on the fourteenth pass's synthesis | missed (listed) |
-| Utilization in the base outline | about 54% | 53.5% at global placement (25,092 um2); pins, macros and outline as the base's | `make check-floorplan VARIANT=final` on the fourteenth pass's `gpl.odb` | met |
-| Verdict latency and four-state reset | as the base | 13 cycles for a last chunk of four events, 17 for the 20-event chunk; every control output known | `make check-latency check-reset VARIANT=final` on `deceaee` | met |
+| Bench | as the base | 14 of 16 items, the base's two listed rate runs failing (945 and 852); every array-index rate case 1000 | `signoff run signoff/jpf_final.toml --only design,bench` on `debfa01` | open with the base's rows |
+| Cells | sign-off's bar of 150,000 | 169,215 after synthesis; 150,475 as sign-off counts them, 475 over the bar | `signoff run signoff/jpf_final.toml --only size` on the fifteenth pass's synthesis | missed (listed) |
+| Utilization in the base outline | about 54% | 53.6% at global placement (25,102 um2); pins, macros and outline as the base's | `make check-floorplan VARIANT=final` on the fifteenth pass's `gpl.odb` | met |
+| Verdict latency and four-state reset | as the base | 13 cycles for a last chunk of four events, 17 for the 20-event chunk; every control output known | `make check-latency check-reset VARIANT=final` on `a11a848` | met |
 | Setup at placement, `core_clk` (SS) | WNS no worse than -47 ps | -192.3 ps (TNS -48.7 ns) after detailed placement and repair, from -499.3 ps | fourteenth pass | missed |
 | Tree stage (SS, placement parasitics) | no hold or setup endpoint | hold +3.82 ps after 3,438 hold buffers; setup -61.2 ps (901 endpoints, TNS -22.0 ns); `core_clk` registers 557.9 to 605.4 ps, gated registers 555.2 to 611.9 ps; clock slew at most 59.6 ps | fourteenth pass | hold met, setup missed |
 | Global routing and its timing (SS) | no overflow; nearly met | none after 15 passes (21 minutes), 2,853,936 um of wire; before the stage's repair setup -375.0 ps (4,177 endpoints) and hold -77.3 ps (133 endpoints), registers 570.2 to 703.6 ps, gated registers 566.3 to 654.8 ps, 172.4 ps of clock slew; at the stage's end setup -200.2 ps (TNS -117.9 ns) and hold -16.7 ps, registers 570.2 to 703.8 ps | fourteenth pass | overflow met, timing open |
@@ -179,7 +179,7 @@ Each miss has its row in `signoff/pending`, with its cause.
   passes the queue head. Without assertions, as in gate-level simulation and
   mutant runs, the case passes with or without the fault, because the
   resume point is one entry past the head for one cycle only.
-- The final revision is 301 cells over sign-off's size bar. The size
+- The final revision is 475 cells over sign-off's size bar. The size
   lies in the chunk-wide datapaths (ingress FIFO, key hash and value capture,
   the packer's shifters and descriptor queue, the egress FIFO), with the
   predicates already at the fewest that the requirements accept
