@@ -548,3 +548,30 @@ give the figure.
      - none after 15 passes, 2,853,936 um of wire
      - -
      - 169,031 cells after synthesis, 53.5% utilization
+   * - Replay mend, first form (``25_replay_after_reset.rst``)
+     - RTL ``e4b6c32``, flow ``941f2b8``
+     - floorplan
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 158,112 cells after synthesis, 23,910 um2 of scan netlist, 51.02% utilization (the floorplan check fails)
+   * - Fifteenth pass, base (``26_fifteenth_pass.rst``)
+     - RTL ``a11a848``, flow ``941f2b8``
+     - global route, stopped in pass 49
+     - -87.9 after placement, -14.2 after the tree stage
+     - -2.13 after placement, -0.04 after the tree stage
+     - +4.57 ps after the tree stage, 3,183 hold buffers
+     - 37 gcells over after 45 passes
+     - -
+     - 157,772 cells after synthesis, 50.96% utilization
+   * - Fifteenth pass, final (``26_fifteenth_pass.rst``)
+     - RTL ``a11a848``, flow ``941f2b8``
+     - global-route stage with its repair; detailed route started
+     - -201.4 after placement, -83.6 after the tree stage, -438.1 on the global route before repair, -342.6 at the stage's end
+     - -45.0 after placement, -15.9 after the tree stage, -103.4 at the stage's end
+     - +3.85 ps after the tree stage, 3,319 hold buffers; -108.7 ps on 1,009 endpoints on the global route before repair, -8.0 ps at the stage's end
+     - none after 15 passes, 2,850,700 um of wire
+     - -
+     - 169,215 cells after synthesis, 53.6% utilization

@@ -9,20 +9,23 @@ ASAP7 at 1.06 GHz with 16 SRAM macros, built with OpenROAD-flow-scripts.
 
 ![Base after the thirteenth pass's detailed route and fill, RTL a540d43: macros purple, flip-flops green, other cells and fill blue, keep-out red, pins orange](runs/routed_thirteenth_pass.png)
 
-The design is **not signed off**. Main's RTL is that of `deceaee`, which
+The design is **not signed off**. Main's RTL is that of `a11a848`, which
 keeps a held record's chunks while a status beat waits through any number of
-chunks (`runs/22_status_wait.rst`). Its bench passes every run of both
+chunks (`runs/22_status_wait.rst`) and when a host reset follows such a wait
+(`runs/25_replay_after_reset.rst`). Its bench passes every run of both
 revisions except two listed rate cases in which short records follow a long
-one. The layout of that RTL, the fourteenth pass, has reached the end of
-the global-route stage on the final revision, while the base's global route
-stopped one track short of converging (`runs/24_fourteenth_pass.rst`).
-Neither has a detailed route yet. The last routed layout is the thirteenth
-pass, of the RTL before that mend (`a540d43`). It routed without a
-violation, and the whole sign-off ran on the router's database
-(`runs/21_thirteenth_pass_signoff.rst`) and ended in `SIGNOFF FAIL`. DRC, LVS, the routing rules, IR drop, equivalence
-and crossings pass there, and setup misses by 413 ps at the slow corner.
-Thirteen passes have missed the clock, each for a cause that the next one
-mended. `signoff/pending` lists each miss with its cause.
+one. The layout of that RTL, the fifteenth pass
+(`runs/26_fifteenth_pass.rst`), has reached the end of the global-route
+stage on the final revision, 343 ps short of the clock at the slow corner,
+and its detailed route had not ended when the record was written. The
+base's global route did not converge and was stopped. The last routed
+layout is the thirteenth pass, of the RTL before both record-buffer mends
+(`a540d43`). It routed without a violation, and the whole sign-off ran on
+the router's database (`runs/21_thirteenth_pass_signoff.rst`) and ended in
+`SIGNOFF FAIL`. DRC, LVS, the routing rules, IR drop, equivalence and
+crossings pass there, and setup misses by 413 ps at the slow corner.
+Fifteen passes have missed the clock. `signoff/pending` lists each miss with
+its cause.
 
 The final revision (array-index steps) is a patch set in `eco/` on the base
 RTL and testbench. `make signoff VARIANT=final` builds and signs it off with
@@ -30,13 +33,14 @@ its own configuration, `signoff/jpf_final.toml`.
 
 ## Targets
 
-Each figure names its run. "Fourteenth pass" is `runs/24_fourteenth_pass.rst`,
-built from clones of `deceaee` with the flow change of `955de7c`, the
-layout of main's RTL, which has not yet been routed. "Thirteenth pass" is
+Each figure names its run. "Fifteenth pass" is `runs/26_fifteenth_pass.rst`,
+built from clones of `a11a848` (flow of `941f2b8`), the layout of main's
+RTL, which has not yet been routed. "Fourteenth pass" is
+`runs/24_fourteenth_pass.rst`, of `deceaee`. "Thirteenth pass" is
 `runs/20_thirteenth_pass.rst`, built from a clone of `a540d43`, and
 "thirteenth pass sign-off" is `runs/21_thirteenth_pass_signoff.rst`, the same
 base layout routed and signed off from a clone of `617b210`. The routed rows
-therefore hold for the RTL before the status-wait mend. "Third pass" is
+therefore hold for the RTL before the two record-buffer mends. "Third pass" is
 `runs/07_third_full_pass.rst`, built from `6932ba5` (RTL `80c1d2c`). Figures
 that rest on the SRAMs' typical-only Liberty are estimates.
 
@@ -51,11 +55,11 @@ that rest on the SRAMs' typical-only Liberty are estimates.
 | Cells | sign-off's bar of 150,000 without buffers and ties | 157,772 after synthesis, 140,708 as sign-off counts them; about three times the requirements' estimate of 50,000 | `signoff run --only size` on the fifteenth pass's synthesis | met |
 | Utilization (specification's measure) | 50% | 51.0% (23,883 um2 of scan netlist cells over 46,862 um2, 50.96%) | `make check-floorplan` on the fifteenth pass's `gpl.odb` | met within the check's 1% |
 | Floorplan and scan rules (keep-out, pin sides, macro rows, 12 chains) | as specified | all held | same run | met |
-| Setup at placement, `core_clk` (SS) | WNS no worse than -47 ps | -111.3 ps (TNS -11.3 ns) after detailed placement and repair, from -432.6 ps | fourteenth pass | missed |
-| Clock tree (SS, placement parasitics) | skew about 60 ps for `core_clk`, 40 ps for `host_clk`; slew 60 ps | `core_clk` registers 539.2 to 584.8 ps (45.6 ps), gated registers 546.9 to 595.3 ps, SRAMs 474.0 to 598.6 ps; `host_clk` 144.2 to 156.5 ps (12.2 ps); clock slew at most 59.6 ps | fourteenth pass | met at this stage |
-| Hold and setup after the tree stage (SS and FF, placement parasitics) | no endpoint | hold +4.49 ps after 1,146 hold buffers; setup -37.5 ps (118 endpoints, TNS -0.93 ns) | fourteenth pass | hold met, setup missed |
+| Setup at placement, `core_clk` (SS) | WNS no worse than -47 ps | -87.9 ps (TNS -2.13 ns) after detailed placement and repair, from -391.2 ps | fifteenth pass | missed |
+| Clock tree (SS, placement parasitics) | skew about 60 ps for `core_clk`, 40 ps for `host_clk`; slew 60 ps | `core_clk` registers 576.7 to 628.3 ps (51.7 ps), gated registers 543.5 to 629.6 ps (86.1 ps), SRAMs 474.2 to 605.2 ps; `host_clk` 139.9 to 154.3 ps (14.5 ps); clock slew at most 61.1 ps | fifteenth pass | missed (gated spread and slew) |
+| Hold and setup after the tree stage (SS and FF, placement parasitics) | no endpoint | hold +4.57 ps after 3,183 hold buffers; setup -14.2 ps (23 endpoints, TNS -0.04 ns) | fifteenth pass | hold met, setup missed |
 | Scan shift through the 12 chains | every bit through | 30,483 flops in 12 chains, every bit out as shifted in | `make check-scan` in the thirteenth pass sign-off, on `6_final.odb` | met |
-| Global routing | no overflow | one gcell one track over after the 50 passes that the flow allows (GRT-0116), at the west edge of the descriptor queue's first array, so the stage stopped; the thirteenth pass's route had none after 18 passes | fourteenth pass | missed |
+| Global routing | no overflow | 37 gcells over after 45 passes (523 after 5, 48 after 30), mostly one track over at the west edge of the descriptor queue's first array and beside the keep-out; stopped in pass 49 to free memory for the final's detailed route | fifteenth pass | missed |
 | Timing on the global route (SS) | nearly met before detailed routing | before the stage's repair setup -416.6 ps (1,572 endpoints) and hold -63.5 ps (2,189 endpoints), gated registers 585.8 to 707.2 ps with up to 183.0 ps of clock slew; at the stage's end setup -286.2 ps (TNS -53.9 ns) and hold -25.3 ps, with the registers spread over 122.4 ps | thirteenth pass | open |
 | Verdict latency | 16 cycles, 12 + ceil(n/4) above four events | 13 cycles for a last chunk of four events, 17 for the review's 20-event chunk (limit 17) | `make check-latency` on `a11a848` | met |
 | Four-state reset simulation (Icarus) | no control output unknown after reset | `in_credit`, `out_valid` and the beat fields known in every cycle after reset | `make check-reset` on `a11a848` | met |
@@ -84,10 +88,10 @@ The final revision:
 | Cells | sign-off's bar of 150,000 | 169,215 after synthesis; 150,475 as sign-off counts them, 475 over the bar | `signoff run signoff/jpf_final.toml --only size` on the fifteenth pass's synthesis | missed (listed) |
 | Utilization in the base outline | about 54% | 53.6% at global placement (25,102 um2); pins, macros and outline as the base's | `make check-floorplan VARIANT=final` on the fifteenth pass's `gpl.odb` | met |
 | Verdict latency and four-state reset | as the base | 13 cycles for a last chunk of four events, 17 for the 20-event chunk; every control output known | `make check-latency check-reset VARIANT=final` on `a11a848` | met |
-| Setup at placement, `core_clk` (SS) | WNS no worse than -47 ps | -192.3 ps (TNS -48.7 ns) after detailed placement and repair, from -499.3 ps | fourteenth pass | missed |
-| Tree stage (SS, placement parasitics) | no hold or setup endpoint | hold +3.82 ps after 3,438 hold buffers; setup -61.2 ps (901 endpoints, TNS -22.0 ns); `core_clk` registers 557.9 to 605.4 ps, gated registers 555.2 to 611.9 ps; clock slew at most 59.6 ps | fourteenth pass | hold met, setup missed |
-| Global routing and its timing (SS) | no overflow; nearly met | none after 15 passes (21 minutes), 2,853,936 um of wire; before the stage's repair setup -375.0 ps (4,177 endpoints) and hold -77.3 ps (133 endpoints), registers 570.2 to 703.6 ps, gated registers 566.3 to 654.8 ps, 172.4 ps of clock slew; at the stage's end setup -200.2 ps (TNS -117.9 ns) and hold -16.7 ps, registers 570.2 to 703.8 ps | fourteenth pass | overflow met, timing open |
-| Detailed routing and sign-off | SIGNOFF PASS | not routed: the thirteenth pass's detailed route ran out of memory twice beside the base's ECO and sign-off, and the fourteenth pass's has not run | thirteenth and fourteenth passes | open |
+| Setup at placement, `core_clk` (SS) | WNS no worse than -47 ps | -201.4 ps (TNS -45.0 ns) after detailed placement and repair, from -545.2 ps | fifteenth pass | missed |
+| Tree stage (SS, placement parasitics) | no hold or setup endpoint | hold +3.85 ps after 3,319 hold buffers; setup -83.6 ps (629 endpoints, TNS -15.9 ns); `core_clk` registers 542.4 to 596.3 ps, gated registers 551.8 to 602.8 ps; clock slew at most 59.2 ps | fifteenth pass | hold met, setup missed |
+| Global routing and its timing (SS) | no overflow; nearly met | none after 15 passes (22 minutes), 2,850,700 um of wire; before the stage's repair setup -438.1 ps (1,811 endpoints) and hold -108.7 ps (1,009 endpoints); at the stage's end setup -342.6 ps (TNS -103.4 ns) and hold -8.0 ps, gated registers 596.0 to 763.6 ps with up to 228.7 ps of clock slew on leaves routed round the keep-out | fifteenth pass | overflow met, timing open |
+| Detailed routing and sign-off | SIGNOFF PASS | not finished: the fifteenth pass's detailed route was running (36,655 violations after iteration 1), with the ECO and sign-off to follow; no detailed route of the final has finished in any pass | fifteenth pass | open |
 
 ## Tools
 
@@ -134,23 +138,26 @@ Each miss has its row in `signoff/pending`, with its cause.
   of setup at the slow corner and 28 ps of hold at the fast corner, with
   481 pins over the slew limit (`runs/21_thirteenth_pass_signoff.rst`). The
   worst paths run through the descriptor queue's read multiplexers into the
-  record buffer's fetch select. On its global route the clock nets already
-  spread the registers over 122 ps, against 62 ps at the tree stage, because
-  clock leaves of the SRAM stage registers reached across a macro. The flow
-  now fixes those registers beside their macro pins for global placement
-  (`955de7c`). On the fourteenth pass that cut the clock nets across a macro
-  from 93 to 22 on the base and from 62 to 22 on the final, and the final's
-  global route came out 240 ps better before repair
-  (`runs/24_fourteenth_pass.rst`).
-- With the stage registers fixed, the base's global route came within one
-  track of converging: after the flow's 50 passes one gcell at the west
-  edge of the descriptor queue's first array was one track over, falling
-  from 12 gcells at pass 35, so the stage stopped
-  (`runs/24_fourteenth_pass.rst`). The base of main's RTL therefore has no
-  global route yet.
-- Neither revision of main's RTL has a detailed route. Detailed routing
-  peaks near 47 GB, so on this machine each revision has to route with
-  nothing of size beside it, one after the other.
+  record buffer's fetch select. On the global route the clock tree loses
+  what it had at the tree stage. The flow fixes the SRAM stage registers
+  beside their macro pins (`955de7c`), which cut the clock nets across a
+  macro from 93 to 22 (`runs/24_fourteenth_pass.rst`). On the fifteenth
+  pass's final a few clock leaves around the keep-out and the lookup macros
+  still read up to 229 ps of slew on the global route, against under 60 ps
+  at the tree stage, and the hold repair that followed cost setup
+  (`runs/26_fifteenth_pass.rst`). A trial that splits such leaves at the
+  obstacle (`runs/clock_leaf_split.patch`, on `flow/clock_repair.tcl` of
+  `a11a848`) removed those leaves but not leaves that turn a corner of the
+  keep-out, and it spread the gated registers wider, so it is not in the
+  flow.
+- The base's global route did not converge on the fifteenth pass. After 45
+  of its 80 passes 37 gcells were still over, mostly by one track at the
+  west edge of the descriptor queue's first array and beside the keep-out,
+  where the fourteenth pass's route also stopped. The base of main's RTL
+  therefore has no global route.
+- Neither revision of main's RTL has a finished detailed route. Detailed
+  routing peaks near 47 GB, so on this machine each revision has to route
+  with nothing of size beside it, one after the other.
 - The flow's ECO (`flow/eco.tcl`) reached its end on the thirteenth pass
   only once it removed the descriptor queue's scan-enable wires before its
   route (`d973f28`), and then left setup 717 ps worse (-1,130.9 ps at SS).
