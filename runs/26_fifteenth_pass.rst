@@ -155,17 +155,77 @@ keep-out's corners took their place. The worst,
 from 122.0 to 154.3 x 104.4 to 120.6 um, south and east of the keep-out's
 south-east corner, which the split's test (sinks on both sides across the
 obstacle's span) does not catch, and 19 of them read 148 to 166 ps. The
-trial's gated registers spread wider, so it is not in the flow; its change
-is kept as ``runs/clock_leaf_split.patch`` (on ``flow/clock_repair.tcl`` of
+trial's gated registers spread wider. Its setup repair on the global route
+ended at -202.6 ps, against -122.5 ps on the pass's own database, and its
+hold repair was still at -40.3 ps after 4,290 iterations when we stopped
+it. The trial is therefore not in the flow. Its change is kept as
+``runs/clock_leaf_split.patch`` (on ``flow/clock_repair.tcl`` of
 ``a11a848``).
+
+Detailed route of the final
+---------------------------
+
+.. figure:: routed_fifteenth_pass_final.png
+
+   Final after its detailed route (``flow/picture.tcl`` on ``5_2_route.odb``):
+   macros purple, flip-flops green, other cells blue, keep-out red, pins
+   orange.
+
+The final's detailed route ran from its global-route database at fourteen
+threads and ended without a violation at iteration 16. It is the first
+finished detailed route of the final revision::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 2465037 um.
+   [INFO DRT-0267] cpu time = 21:25:27, elapsed time = 02:07:23, memory = 5729.43 (MB), peak = 44535.90 (MB)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 10
+     - 12
+     - 16
+   * - Violations
+     - 130,044
+     - 36,655
+     - 32,820
+     - 2,962
+     - 750
+     - 209
+     - 70
+     - 9
+     - 1
+     - 0
+
+The trial above and, for the route's first 40 minutes, the base's global
+route ran beside it, with up to 20 GB of swap in use. The flow's ECO and
+sign-off started on the routed database right after it. The ECO's first
+step extracts the routed wires and times them at both corners::
+
+   ECO before: setup WNS slow (ps)                -431.1
+   ECO before: setup TNS slow (ps)             -205091.7
+   ECO before: hold WNS slow (ps)                    4.5
+   ECO before: setup WNS fast (ps)                 -11.9
+   ECO before: hold WNS fast (ps)                  -12.3
+   ECO before: hold TNS fast (ps)                  -61.8
+   ECO before: slew violations                       581
+   ECO before: capacitance violations                  5
+
+So the routed final misses setup by 431 ps at SS and hold by 12 ps at FF
+before the ECO, as the thirteenth pass's base did (-413.5 ps and -28.0 ps).
 
 What was not run
 ----------------
 
-The final's detailed route started from its global-route database at
-fourteen threads, with the flow's ECO and sign-off to follow it, and
-had not ended when this record was written (130,044 violations after
-iteration 0 and 36,655 after iteration 1). The base has no global route, and
-neither revision has a detailed route or a sign-off of this RTL. The
-trial's stage ran beside the final's detailed route, so its times are not
-comparable with the pass's.
+The ECO's repair and route, fill, the final report and sign-off of the
+final had not ended when this record was written, so the timing after the
+ECO is not recorded here. The base has no global route, and neither revision of this
+RTL has a sign-off.

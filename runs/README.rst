@@ -541,7 +541,7 @@ give the figure.
      - 157,590 cells after synthesis, 50.9% utilization
    * - Fourteenth pass, final (``24_fourteenth_pass.rst``)
      - RTL ``deceaee``, flow ``955de7c``
-     - global-route stage with its repair; detailed route started
+     - detailed route, no violation after iteration 16; ECO started
      - -192.3 after placement, -61.2 after the tree stage, -375.0 on the global route before repair, -200.2 at the stage's end
      - -48.7 after placement, -22.0 after the tree stage, -117.9 at the stage's end
      - +3.82 ps after the tree stage, 3,438 hold buffers; -77.3 ps on 133 endpoints on the global route before repair, -16.7 ps at the stage's end
@@ -568,10 +568,10 @@ give the figure.
      - 157,772 cells after synthesis, 50.96% utilization
    * - Fifteenth pass, final (``26_fifteenth_pass.rst``)
      - RTL ``a11a848``, flow ``941f2b8``
-     - global-route stage with its repair; detailed route started
-     - -201.4 after placement, -83.6 after the tree stage, -438.1 on the global route before repair, -342.6 at the stage's end
-     - -45.0 after placement, -15.9 after the tree stage, -103.4 at the stage's end
-     - +3.85 ps after the tree stage, 3,319 hold buffers; -108.7 ps on 1,009 endpoints on the global route before repair, -8.0 ps at the stage's end
+     - detailed route, no violation after iteration 16; ECO started
+     - -201.4 after placement, -83.6 after the tree stage, -438.1 on the global route before repair, -342.6 at the stage's end, -431.1 routed before the ECO
+     - -45.0 after placement, -15.9 after the tree stage, -103.4 at the stage's end, -205.1 routed
+     - +3.85 ps after the tree stage, 3,319 hold buffers; -108.7 ps on 1,009 endpoints on the global route before repair, -8.0 ps at the stage's end, -12.3 ps at FF routed
      - none after 15 passes, 2,850,700 um of wire
-     - -
+     - 0 router violations, 2,465,037 um
      - 169,215 cells after synthesis, 53.6% utilization

@@ -16,8 +16,9 @@ chunks (`runs/22_status_wait.rst`) and when a host reset follows such a wait
 revisions except two listed rate cases in which short records follow a long
 one. The layout of that RTL, the fifteenth pass
 (`runs/26_fifteenth_pass.rst`), has reached the end of the global-route
-stage on the final revision, 343 ps short of the clock at the slow corner,
-and its detailed route had not ended when the record was written. The
+stage on the final revision, and the final's detailed route ended without
+a violation, 431 ps short of the clock at the slow corner before the ECO.
+Its ECO and sign-off had not ended when the record was written. The
 base's global route did not converge and was stopped. The last routed
 layout is the thirteenth pass, of the RTL before both record-buffer mends
 (`a540d43`). It routed without a violation, and the whole sign-off ran on
@@ -35,7 +36,7 @@ its own configuration, `signoff/jpf_final.toml`.
 
 Each figure names its run. "Fifteenth pass" is `runs/26_fifteenth_pass.rst`,
 built from clones of `a11a848` (flow of `941f2b8`), the layout of main's
-RTL, which has not yet been routed. "Fourteenth pass" is
+RTL, routed on the final revision only. "Fourteenth pass" is
 `runs/24_fourteenth_pass.rst`, of `deceaee`. "Thirteenth pass" is
 `runs/20_thirteenth_pass.rst`, built from a clone of `a540d43`, and
 "thirteenth pass sign-off" is `runs/21_thirteenth_pass_signoff.rst`, the same
@@ -91,7 +92,9 @@ The final revision:
 | Setup at placement, `core_clk` (SS) | WNS no worse than -47 ps | -201.4 ps (TNS -45.0 ns) after detailed placement and repair, from -545.2 ps | fifteenth pass | missed |
 | Tree stage (SS, placement parasitics) | no hold or setup endpoint | hold +3.85 ps after 3,319 hold buffers; setup -83.6 ps (629 endpoints, TNS -15.9 ns); `core_clk` registers 542.4 to 596.3 ps, gated registers 551.8 to 602.8 ps; clock slew at most 59.2 ps | fifteenth pass | hold met, setup missed |
 | Global routing and its timing (SS) | no overflow; nearly met | none after 15 passes (22 minutes), 2,850,700 um of wire; before the stage's repair setup -438.1 ps (1,811 endpoints) and hold -108.7 ps (1,009 endpoints); at the stage's end setup -342.6 ps (TNS -103.4 ns) and hold -8.0 ps, gated registers 596.0 to 763.6 ps with up to 228.7 ps of clock slew on leaves routed round the keep-out | fifteenth pass | overflow met, timing open |
-| Detailed routing and sign-off | SIGNOFF PASS | not finished: the fifteenth pass's detailed route was running (36,655 violations after iteration 1), with the ECO and sign-off to follow; no detailed route of the final has finished in any pass | fifteenth pass | open |
+| Detailed routing | to the router's own end | no violation after iteration 16 (2 h 07 min, peak 44.5 GB), 2,465,037 um of wire | fifteenth pass | met |
+| Setup and hold, routed, before the ECO (SS and FF, extracted) | no negative slack | setup -431.1 ps at SS (TNS -205.1 ns), -11.9 ps at FF; hold +4.5 ps at SS, -12.3 ps at FF; 581 slew and 5 capacitance violations | fifteenth pass, the ECO's first step | missed |
+| Sign-off | SIGNOFF PASS | not run: the ECO, fill and sign-off had started and not ended | fifteenth pass | open |
 
 ## Tools
 
@@ -155,9 +158,11 @@ Each miss has its row in `signoff/pending`, with its cause.
   west edge of the descriptor queue's first array and beside the keep-out,
   where the fourteenth pass's route also stopped. The base of main's RTL
   therefore has no global route.
-- Neither revision of main's RTL has a finished detailed route. Detailed
-  routing peaks near 47 GB, so on this machine each revision has to route
-  with nothing of size beside it, one after the other.
+- The final revision of main's RTL routed without a violation on the
+  fifteenth pass, but before the ECO it misses setup by 431 ps at the slow
+  corner and hold by 12 ps at the fast corner, and its ECO and sign-off had
+  not ended. Detailed routing peaks near 45 GB, so on this machine each
+  revision routes with nothing of size beside it.
 - The flow's ECO (`flow/eco.tcl`) reached its end on the thirteenth pass
   only once it removed the descriptor queue's scan-enable wires before its
   route (`d973f28`), and then left setup 717 ps worse (-1,130.9 ps at SS).
