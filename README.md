@@ -19,9 +19,10 @@ one. The layout of that RTL, the fifteenth pass
 stage on the final revision, and the final's detailed route ended without
 a violation, 431 ps short of the clock at the slow corner before the ECO.
 Its ECO and sign-off had not ended when the record was written. The
-base's global route did not converge and was stopped. The last routed
-layout is the thirteenth pass, of the RTL before both record-buffer mends
-(`a540d43`). It routed without a violation, and the whole sign-off ran on
+base's global route did not converge and was stopped. The last base that
+was routed and signed off is the thirteenth pass, of the RTL before both
+record-buffer mends (`a540d43`). It routed without a violation, and the
+whole sign-off ran on
 the router's database (`runs/21_thirteenth_pass_signoff.rst`) and ended in
 `SIGNOFF FAIL`. DRC, LVS, the routing rules, IR drop, equivalence and
 crossings pass there, and setup misses by 413 ps at the slow corner.
