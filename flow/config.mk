@@ -100,9 +100,8 @@ export HOLD_SLACK_MARGIN      = 5
 # to judge and is skipped.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL    = flow/route_setup.tcl
-# The router stops at the first pass without overflow. The fourteenth pass's
-# base route was still converging when it stopped at 50 passes (12, 7, 2 and
-# 1 gcells over after 35 to 50), so the router gets 80.
+# The router stops at the first pass without overflow. The base's route takes
+# over 30 passes, so the router may take 80.
 export GLOBAL_ROUTE_ARGS       = -congestion_iterations 80 -congestion_report_iter_step 5 -verbose
 export SKIP_ANTENNA_REPAIR     = 1
 export POST_GLOBAL_ROUTE_TCL   = flow/route_repair.tcl
