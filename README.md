@@ -14,20 +14,20 @@ keeps a held record's chunks while a status beat waits through any number of
 chunks (`runs/22_status_wait.rst`) and when a host reset follows such a wait
 (`runs/25_replay_after_reset.rst`). Its bench passes every run of both
 revisions except two listed rate cases in which short records follow a long
-one. The layout of that RTL, the fifteenth pass
-(`runs/26_fifteenth_pass.rst`), has reached the end of the global-route
-stage on the final revision, and the final's detailed route ended without
-a violation, 431 ps short of the clock at the slow corner before the ECO.
-Its ECO and sign-off had not ended when the record was written. The
-base's global route did not converge and was stopped. The last base that
-was routed and signed off is the thirteenth pass, of the RTL before both
-record-buffer mends (`a540d43`). It routed without a violation, and the
-whole sign-off ran on
+one. On the layout of that RTL the final's detailed route ended without a
+violation, 431 ps short of the clock at the slow corner before the ECO,
+whose end is not recorded (the fifteenth pass, `runs/26_fifteenth_pass.rst`).
+The base's global route converges with the flow of `f51aac1`, and its
+detailed route had started when the record was written (the sixteenth pass,
+`runs/27_base_global_route.rst`). The last base that was routed and signed
+off is the thirteenth pass, of the RTL before both record-buffer mends
+(`a540d43`). It routed without a violation, and the whole sign-off ran on
 the router's database (`runs/21_thirteenth_pass_signoff.rst`) and ended in
 `SIGNOFF FAIL`. DRC, LVS, the routing rules, IR drop, equivalence and
-crossings pass there, and setup misses by 413 ps at the slow corner.
-Fifteen passes have missed the clock. `signoff/pending` lists each miss with
-its cause.
+crossings pass there, and setup misses by 413 ps at the slow corner. No pass
+has met the clock yet. `runs/signoff.csv` still holds the third pass's
+figures, because no later sign-off has been recorded, so sign-off's record
+check fails against it. `signoff/pending` lists each miss with its cause.
 
 The final revision (array-index steps) is a patch set in `eco/` on the base
 RTL and testbench. `make signoff VARIANT=final` builds and signs it off with
@@ -35,9 +35,12 @@ its own configuration, `signoff/jpf_final.toml`.
 
 ## Targets
 
-Each figure names its run. "Fifteenth pass" is `runs/26_fifteenth_pass.rst`,
-built from clones of `a11a848` (flow of `941f2b8`), the layout of main's
-RTL, routed on the final revision only. "Fourteenth pass" is
+Each figure names its run. "Sixteenth pass" is
+`runs/27_base_global_route.rst`, the base of main's RTL with the flow of
+`f51aac1`, whose placement and tree stage repeat the fifteenth pass's
+exactly. "Fifteenth pass" is `runs/26_fifteenth_pass.rst`, built from clones
+of `a11a848` (flow of `941f2b8`), the layout of main's RTL, routed on the
+final revision only. "Fourteenth pass" is
 `runs/24_fourteenth_pass.rst`, of `deceaee`. "Thirteenth pass" is
 `runs/20_thirteenth_pass.rst`, built from a clone of `a540d43`, and
 "thirteenth pass sign-off" is `runs/21_thirteenth_pass_signoff.rst`, the same
@@ -61,8 +64,8 @@ that rest on the SRAMs' typical-only Liberty are estimates.
 | Clock tree (SS, placement parasitics) | skew about 60 ps for `core_clk`, 40 ps for `host_clk`; slew 60 ps | `core_clk` registers 576.7 to 628.3 ps (51.7 ps), gated registers 543.5 to 629.6 ps (86.1 ps), SRAMs 474.2 to 605.2 ps; `host_clk` 139.9 to 154.3 ps (14.5 ps); clock slew at most 61.1 ps | fifteenth pass | missed (gated spread and slew) |
 | Hold and setup after the tree stage (SS and FF, placement parasitics) | no endpoint | hold +4.57 ps after 3,183 hold buffers; setup -14.2 ps (23 endpoints, TNS -0.04 ns) | fifteenth pass | hold met, setup missed |
 | Scan shift through the 12 chains | every bit through | 30,483 flops in 12 chains, every bit out as shifted in | `make check-scan` in the thirteenth pass sign-off, on `6_final.odb` | met |
-| Global routing | no overflow | 37 gcells over after 45 passes (523 after 5, 48 after 30), mostly one track over at the west edge of the descriptor queue's first array and beside the keep-out; stopped in pass 49 to free memory for the final's detailed route | fifteenth pass | missed |
-| Timing on the global route (SS) | nearly met before detailed routing | before the stage's repair setup -416.6 ps (1,572 endpoints) and hold -63.5 ps (2,189 endpoints), gated registers 585.8 to 707.2 ps with up to 183.0 ps of clock slew; at the stage's end setup -286.2 ps (TNS -53.9 ns) and hold -25.3 ps, with the registers spread over 122.4 ps | thirteenth pass | open |
+| Global routing | no overflow | none after 33 passes (65 minutes), 2,766,623 um of wire | sixteenth pass | met |
+| Timing on the global route (global-route parasitics) | nearly met before detailed routing | before the stage's repair setup -521.1 ps (1,923 endpoints) and hold -78.3 ps (444 endpoints), gated registers 577.6 to 758.2 ps with up to 288.7 ps of clock slew; at the stage's end setup -226.7 ps (TNS -12.7 ns) and hold -40.9 ps, gated registers 577.9 to 801.1 ps with up to 412.1 ps of clock slew | sixteenth pass | open |
 | Verdict latency | 16 cycles, 12 + ceil(n/4) above four events | 13 cycles for a last chunk of four events, 17 for the review's 20-event chunk (limit 17) | `make check-latency` on `a11a848` | met |
 | Four-state reset simulation (Icarus) | no control output unknown after reset | `in_credit`, `out_valid` and the beat fields known in every cycle after reset | `make check-reset` on `a11a848` | met |
 | Die area (sign-off goal) | 73,765 to 73,766 um2 | 73,765.5 um2 (331.56 x 222.48 um) | third pass | met |
@@ -154,11 +157,16 @@ Each miss has its row in `signoff/pending`, with its cause.
   `a11a848`) removed those leaves but not leaves that turn a corner of the
   keep-out, and it spread the gated registers wider, so it is not in the
   flow.
-- The base's global route did not converge on the fifteenth pass. After 45
-  of its 80 passes 37 gcells were still over, mostly by one track at the
-  west edge of the descriptor queue's first array and beside the keep-out,
-  where the fourteenth pass's route also stopped. The base of main's RTL
-  therefore has no global route.
+- The base of main's RTL has not been routed to its end. Its global route
+  converges with the flow of `f51aac1`, which keeps 15% of M4 in reserve
+  in place of 20%, and the stage ends at -226.7 ps of setup and -40.9 ps of
+  hold on global-route parasitics (`runs/27_base_global_route.rst`). Hold
+  repair reached its margin, and the detailed placement and incremental
+  route after it moved the gated registers' clock up to 43 ps later. Its
+  detailed route, ECO and sign-off have no recorded end, so `make signoff`
+  has not been seen to end on this RTL, and the routed rows above are the
+  thirteenth pass's. The final revision has not been laid out with the new
+  M4 reserve.
 - The final revision of main's RTL routed without a violation on the
   fifteenth pass, but before the ECO it misses setup by 431 ps at the slow
   corner and hold by 12 ps at the fast corner, and its ECO and sign-off had
