@@ -122,9 +122,15 @@ final showed, and they remain open.
 What was not run
 ----------------
 
-The base's detailed route started from this database after the stage
-ended. Its ECO, fill and sign-off have not run, so this pass has no routed
-timing and no sign-off verdict yet. The final revision has not been laid
+The base's detailed route started from this database at fourteen threads
+and was in its fifteenth iteration when this record was written, with 122
+violations and 2,373,816 um of wire after the fourteenth (128,061 after the
+first iteration, 40,870 after the second)::
+
+   [INFO DRT-0199]   Number of violations = 122.
+
+Its end, the ECO, fill and sign-off have not been recorded, so this pass has
+no routed timing and no sign-off verdict yet. The final revision has not been laid
 out with the new M4 reserve. A third change, which moved each queue array
 east so that its clock gate columns stand clear of the M5 straps, was
 stopped during placement when the M4 change converged. It is not in the

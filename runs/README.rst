@@ -577,10 +577,10 @@ give the figure.
      - 169,215 cells after synthesis, 53.6% utilization
    * - Sixteenth pass, base (``27_base_global_route.rst``)
      - RTL ``a11a848``, flow ``f51aac1``
-     - global route and its repair; detailed route started
+     - detailed route, in iteration 15 of 16 when recorded
      - -87.9 after placement, -14.2 after the tree stage, -521.1 on the global route before repair, -226.7 at the stage's end
      - -2.13 after placement, -0.04 after the tree stage, -12.7 at the stage's end
      - +4.57 ps after the tree stage, 3,183 hold buffers; -78.3 ps on 444 endpoints on the global route before repair, -40.9 ps at the stage's end
      - none after 33 passes, 2,766,623 um of wire
-     - -
+     - 122 router violations after iteration 14, 2,373,816 um
      - 157,772 cells after synthesis, 50.96% utilization

@@ -18,8 +18,8 @@ one. On the layout of that RTL the final's detailed route ended without a
 violation, 431 ps short of the clock at the slow corner before the ECO,
 whose end is not recorded (the fifteenth pass, `runs/26_fifteenth_pass.rst`).
 The base's global route converges with the flow of `f51aac1`, and its
-detailed route had started when the record was written (the sixteenth pass,
-`runs/27_base_global_route.rst`). The last base that was routed and signed
+detailed route had 122 violations left after 14 of its 16 iterations when
+the record was written (the sixteenth pass, `runs/27_base_global_route.rst`). The last base that was routed and signed
 off is the thirteenth pass, of the RTL before both record-buffer mends
 (`a540d43`). It routed without a violation, and the whole sign-off ran on
 the router's database (`runs/21_thirteenth_pass_signoff.rst`) and ended in
