@@ -454,7 +454,10 @@ keeps can fall far behind the buffer's oldest chunk still needed. Once that
 lies two or more blocks of 128 chunks beyond it, the kept chunk is marked as
 passed and counts as the buffer's oldest. Unmarked, a chunk number more than
 2,048 behind the newest would read as a later one and free the chunks of a
-held record.
+held record. After a rewind the head reads again the entries up to where it
+stood, whose chunk numbers can lie further behind. Until it has passed them,
+the oldest chunk holds and no candidate is taken, and a second rewind among
+them keeps the first end.
 
 The queue must never overflow, although a chunk can end up to 16 records and
 the host may withhold its credits for as long as it likes. A group holds at
