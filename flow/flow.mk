@@ -75,9 +75,12 @@ endif
 # The whole sign-off on a build from this checkout, then the project's own
 # checks and the floorplan check on the final database. It takes hours, so CI
 # leaves it out. The own checks run even after a sign-off failure, so that one
-# run shows every miss.
+# run shows every miss. SIGNOFF_ARGS=--record renews runs/signoff.csv from the
+# run's figures.
+SIGNOFF_ARGS ?=
+
 signoff: final
-	signoff run $(SIGNOFF_CONFIG); status=$$?; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS); status=$$?; \
 	  $(MAKE) own-checks check-floorplan CHECKS_DB=$(FLOW_RESULTS)/6_final.odb CHECK_DB=$(FLOW_RESULTS)/6_final.odb && exit $$status
 
 # Constraints and taps before routing, on the globally placed database
