@@ -584,3 +584,12 @@ give the figure.
      - none after 33 passes, 2,766,623 um of wire
      - 122 router violations after iteration 14, 2,373,816 um
      - 157,772 cells after synthesis, 50.96% utilization
+   * - Sixteenth pass, base, route and sign-off (``28_base_route_signoff.rst``)
+     - RTL ``a11a848``, flow ``0ba8312``
+     - sign-off on the router's database; the ECO stopped for want of memory
+     - -357.0 routed
+     - -50.9 routed
+     - -40.2 ps at FF routed
+     - -
+     - 79 router violations after iteration 16, 2,373,872 um; 11 shorts in LVS
+     - 26,878 of cells, 173,337 cells placed

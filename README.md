@@ -7,27 +7,36 @@ and `NUM_PREDICATES` value predicates over it, and forwards the matching
 records to the host fabric with an 8-bit match vector. The block is flat, in
 ASAP7 at 1.06 GHz with 16 SRAM macros, built with OpenROAD-flow-scripts.
 
-![Base after the thirteenth pass's detailed route and fill, RTL a540d43: macros purple, flip-flops green, other cells and fill blue, keep-out red, pins orange](runs/routed_thirteenth_pass.png)
+![Base of main's RTL after the sixteenth pass's detailed route and fill: macros purple, flip-flops green, other cells and fill blue, keep-out red, pins orange](runs/routed_sixteenth_pass.png)
 
 The design is **not signed off**. Main's RTL is that of `a11a848`, which
 keeps a held record's chunks while a status beat waits through any number of
 chunks (`runs/22_status_wait.rst`) and when a host reset follows such a wait
 (`runs/25_replay_after_reset.rst`). Its bench passes every run of both
 revisions except two listed rate cases in which short records follow a long
-one. On the layout of that RTL the final's detailed route ended without a
-violation, 431 ps short of the clock at the slow corner before the ECO,
-whose end is not recorded (the fifteenth pass, `runs/26_fifteenth_pass.rst`).
-The base's global route converges with the flow of `f51aac1`, and its
-detailed route had 122 violations left after 14 of its 16 iterations when
-the record was written (the sixteenth pass, `runs/27_base_global_route.rst`). The last base that was routed and signed
-off is the thirteenth pass, of the RTL before both record-buffer mends
-(`a540d43`). It routed without a violation, and the whole sign-off ran on
-the router's database (`runs/21_thirteenth_pass_signoff.rst`) and ended in
-`SIGNOFF FAIL`. DRC, LVS, the routing rules, IR drop, equivalence and
-crossings pass there, and setup misses by 413 ps at the slow corner. No pass
-has met the clock yet. `runs/signoff.csv` still holds the third pass's
-figures, because no later sign-off has been recorded, so sign-off's record
-check fails against it. `signoff/pending` lists each miss with its cause.
+one.
+
+The base of that RTL is routed, with the flow of `f51aac1` (the sixteenth
+pass, `runs/27_base_global_route.rst` and `runs/28_base_route_signoff.rst`).
+Its global route converges, and its detailed route ended with 79 violations,
+all in one area of 10 by 10 um at the first transition table's corner.
+`make signoff` then stopped in the ECO, whose route ran out of memory beside
+a sign-off of the router's database, so the flow's whole `make signoff` has
+not been seen to end on this RTL. That sign-off of the router's database
+ended in `SIGNOFF FAIL`: the routing rules and LVS fail on those violations
+(11 shorts), setup misses by 357 ps at the slow corner and hold by 40 ps at
+the fast corner. The final revision of this RTL has been routed only with
+the earlier flow (the fifteenth pass, `runs/26_fifteenth_pass.rst`), without
+a violation and 431 ps short of the clock before its ECO, whose end is not
+recorded.
+
+The last base whose router database was clean and signed off is the
+thirteenth pass, of the RTL before both record-buffer mends (`a540d43`,
+`runs/21_thirteenth_pass_signoff.rst`). That RTL overwrites a passing
+record's bytes after a long status wait and after a host reset that follows
+one. No pass has met the clock yet. `runs/signoff.csv` still holds the third
+pass's figures, so sign-off's record check fails against it.
+`signoff/pending` lists each miss with its cause.
 
 The final revision (array-index steps) is a patch set in `eco/` on the base
 RTL and testbench. `make signoff VARIANT=final` builds and signs it off with
@@ -85,6 +94,21 @@ that rest on the SRAMs' typical-only Liberty are estimates.
 | Whole sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`, with slack, clocks, electrical, the rate runs and the record listed | thirteenth pass sign-off | missed |
 | Pin and macro positions | as in the committed reference | 718 pins, 16 macros and the outline as in the reference | `make check-positions` in the thirteenth pass sign-off | met |
 
+The base of main's RTL, routed on the sixteenth pass and signed off on the
+router's database (`runs/28_base_route_signoff.rst`, a clone of `0ba8312`):
+
+| Target | Limit | Measured | State |
+|---|---|---|---|
+| Detailed routing | no violation | 79 after the end iteration of 16 (3 h 39 min, peak 48.0 GB), 2,373,872 um of wire | missed (listed) |
+| ECO | runs to its end | stopped in its route's first iteration when memory ran out, about 1 h 30 min in | open |
+| Routing rules and LVS | every rule item; no short or open | 16 of 20 routing items fail on the 79 violations; 11 shorts, one to VDD | missed (listed) |
+| Setup and hold (SS, TT, FF; `func` and `shift`) | no negative slack | setup in `func` -357.0 ps at SS (1,373 endpoints, TNS -50.9 ns), -20.9 ps at TT, met at FF; hold -40.2 ps at FF (33 endpoints), -8.9 ps at TT (3 endpoints) | missed (listed) |
+| Clocks | sign-off's clock items, clock slew at most 60 ps | 14 of 16 items; clock slew up to 400.8 ps at TT on 27 of 30,513 clock pins | missed (listed) |
+| Slew and capacitance | Liberty's and the SDC's limits | 524 pins over the 320 ps slew limit at SS (worst 934 ps), 1 hold buffer over capacitance (38.4 fF against 23.0) | missed (listed) |
+| DRC, IR drop, equivalence, crossings | as for the thirteenth pass | no marker in the judged rules; static drop 1.45% at 190.7 mW (estimate); equiv 6 of 6; crossings 12 of 12 | met |
+| Own checks on `6_final.odb` | scan, SLVT share, latency, floorplan | 30,497 scan flops in 12 chains; 13.2% SLVT; 13 and 17 cycles; 51.0% | met |
+| Whole sign-off | `SIGNOFF PASS` | `SIGNOFF FAIL`; failed: routing, lvs; open: bench, coverage, mutants, gatesim, slack, clocks, electrical, record | missed |
+
 The final revision:
 
 | Target | Limit | Measured | Run | State |
@@ -128,7 +152,7 @@ lands under `build/`.
 | `make synth`, `floorplan`, `gpl`, `place`, `cts`, `grt`, `route` | the flow stage by stage |
 | `make eco` | repairs the routed database and routes the changed nets again (`flow/eco.tcl`) |
 | `make final` | the ECO, fill, the final report and the GDS |
-| `make signoff` | builds to GDS and runs the whole sign-off and the own checks; it takes hours and stays out of CI |
+| `make signoff` | builds to GDS and runs the whole sign-off and the own checks; it takes hours and stays out of CI; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make own-checks`, `make own-checks-detects` | scan shift, four-state reset, SLVT share, verdict latency, pin and macro positions, and each on its planted fault |
 | `make handoff` | the hand-off views of a routed revision in `build/handoff/` (`doc/integration.rst`) |
 | `make final-rtl`, `final-function`, `final-size` | the final revision's patched copy in `build/final/`, its function checks, and its size against the base |
@@ -157,16 +181,19 @@ Each miss has its row in `signoff/pending`, with its cause.
   `a11a848`) removed those leaves but not leaves that turn a corner of the
   keep-out, and it spread the gated registers wider, so it is not in the
   flow.
-- The base of main's RTL has not been routed to its end. Its global route
-  converges with the flow of `f51aac1`, which keeps 15% of M4 in reserve
-  in place of 20%, and the stage ends at -226.7 ps of setup and -40.9 ps of
-  hold on global-route parasitics (`runs/27_base_global_route.rst`). Hold
-  repair reached its margin, and the detailed placement and incremental
-  route after it moved the gated registers' clock up to 43 ps later. Its
-  detailed route, ECO and sign-off have no recorded end, so `make signoff`
-  has not been seen to end on this RTL, and the routed rows above are the
-  thirteenth pass's. The final revision has not been laid out with the new
-  M4 reserve.
+- `make signoff` of the base has not been seen to end on main's RTL. The
+  detailed route of the sixteenth pass left 79 violations at the first
+  transition table's north-west corner, where the global route was last
+  over capacity, and the ECO's route, which would go on from them, runs
+  about as long as a full route and needs about 40 GB. It ran out of memory
+  beside a sign-off run (`runs/28_base_route_signoff.rst`), so the ECO's
+  effect on this layout is not measured. Hold at the global-route stage's
+  end was -40.9 ps, because the detailed placement and incremental route
+  after hold repair moved the gated registers' clock up to 43 ps later
+  (`runs/27_base_global_route.rst`), and the routed clock slew reaches
+  400.8 ps on gated leaves routed round the keep-out and the macros.
+- The final revision has been taken through the global-route stage with
+  the flow of `f51aac1` (`runs/28_base_route_signoff.rst`), but not routed.
 - The final revision of main's RTL routed without a violation on the
   fifteenth pass, but before the ECO it misses setup by 431 ps at the slow
   corner and hold by 12 ps at the fast corner, and its ECO and sign-off had
