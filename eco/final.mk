@@ -26,6 +26,10 @@ ifeq ($(FLOW_VARIANT),final)
 # The final fills the base's outline to about 54% by the specification's
 # measure (Final revision), which the floorplan check holds it to.
 export UTILIZATION_TARGET = 54
+# The final's placement leaves the south channel mouths clear, and with them
+# at half density its global route after repair ended over capacity
+# (GRT-0116), so they stay free.
+export SOUTH_MOUTH_DENSITY = 0
 export VERILOG_FILES = $(addprefix $(FINAL_COPY)/,$(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
 synth: final-rtl
 endif

@@ -69,6 +69,9 @@ export PLACE_DENSITY      = 0.62
 # The descriptor queue's flops are placed as two arrays before global
 # placement, one slot a row.
 export PRE_GLOBAL_PLACE_TCL = flow/queue_array.tcl
+# The base's south channel mouths are kept at half density for global
+# placement (runs/29_south_channel_mouths.rst). The final revision sets 0.
+export SOUTH_MOUTH_DENSITY ?= 50
 export GPL_TIMING_DRIVEN  = 0
 export POST_GLOBAL_PLACE_TCL = flow/post_global_place.tcl
 export SCAN_CHAINS        = 12

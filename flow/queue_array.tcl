@@ -190,7 +190,9 @@ utl::info FLW 307 "$channels north channels kept at half density"
 # of a11a848 left all its 79 violations at the first channel's mouth, among
 # key-hash cells packed against the table's north-west corner. Each mouth,
 # from the dictionary's top to 12 um above the table's and 4 um to either
-# side of the channel, is kept at half density for global placement.
+# side of the channel, is kept at SOUTH_MOUTH_DENSITY percent for global
+# placement, and left free where that is 0.
+set mouth_density $::env(SOUTH_MOUTH_DENSITY)
 set south_macros {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
@@ -203,20 +205,22 @@ set south_macros [lsort -integer -index 0 $south_macros]
 set mouths 0
 set mouth_reach [expr {4 * $dbu}]
 set mouth_height [expr {12 * $dbu}]
-for {set i 1} {$i < [llength $south_macros]} {incr i} {
+for {set i 1} {$mouth_density > 0 && $i < [llength $south_macros]} {incr i} {
   lassign [lindex $south_macros [expr {$i - 1}]] west_x0 west_y0 west_x1 west_y1 west_master
   lassign [lindex $south_macros $i] east_x0 east_y0 east_x1 east_y1 east_master
   if {$west_master ne "fakeram_256x64" || $east_master ne "fakeram7_64x256"} continue
   if {$east_x0 - $west_x1 > 12 * $dbu} continue
   set blockage [odb::dbBlockage_create $block [expr {$west_x1 - $mouth_reach}] $west_y1 \
     [expr {$east_x0 + $mouth_reach}] [expr {$east_y1 + $mouth_height}]]
-  $blockage setMaxDensity 50
+  $blockage setMaxDensity $mouth_density
   incr mouths
 }
-if {$mouths != 4} {
-  utl::error FLW 312 "found $mouths south channels, expected 4"
+if {$mouth_density > 0} {
+  if {$mouths != 4} {
+    utl::error FLW 312 "found $mouths south channels, expected 4"
+  }
+  utl::info FLW 311 "$mouths south channel mouths kept at $mouth_density% density"
 }
-utl::info FLW 311 "$mouths south channel mouths kept at half density"
 
 # SRAM stage registers beside their pins
 # Each record-buffer bank's write stage registers drive its data and address
