@@ -593,3 +593,21 @@ give the figure.
      - -
      - 79 router violations after iteration 16, 2,373,872 um; 11 shorts in LVS
      - 26,878 of cells, 173,337 cells placed
+   * - Seventeenth pass, base, south channel mouths at half density (``29_south_channel_mouths.rst``)
+     - RTL ``a11a848``, flow ``b025b2b``
+     - detailed route, in its first iteration when recorded
+     - -68.7 after placement, -14.03 after the tree stage, -329.4 on the global route before repair, -172.9 at the stage's end
+     - -0.52 after the tree stage, -10.2 at the stage's end
+     - +4.99 ps after the tree stage, 2,716 hold buffers; -81.7 ps on 1,983 endpoints on the global route before repair, -12.7 ps at the stage's end
+     - none after 16 passes, 2,710,824 um of wire; none at the first mouth from pass 5
+     - -
+     - 157,772 cells after synthesis
+   * - Seventeenth pass, final, south channel mouths at half density (``29_south_channel_mouths.rst``)
+     - RTL ``a11a848``, flow ``b025b2b``
+     - global-route stage, stopped on GRT-0116 after its repair
+     - -40.2 after placement, -75.9 after the tree stage, -506.5 on the global route before repair
+     - -
+     - +3.50 ps after the tree stage; -81.2 ps on 1,685 endpoints on the global route before repair
+     - none after 21 passes, 2,826,809 um of wire; over capacity after the repair's incremental route
+     - -
+     - 169,215 cells after synthesis

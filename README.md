@@ -16,18 +16,26 @@ chunks (`runs/22_status_wait.rst`) and when a host reset follows such a wait
 revisions except two listed rate cases in which short records follow a long
 one.
 
-The base of that RTL is routed, with the flow of `f51aac1` (the sixteenth
+The base of that RTL was routed with the flow of `f51aac1` (the sixteenth
 pass, `runs/27_base_global_route.rst` and `runs/28_base_route_signoff.rst`).
-Its global route converges, and its detailed route ended with 79 violations,
-all in one area of 10 by 10 um at the first transition table's corner.
-`make signoff` then stopped in the ECO, whose route ran out of memory beside
-a sign-off of the router's database, so the flow's whole `make signoff` has
-not been seen to end on this RTL. That sign-off of the router's database
-ended in `SIGNOFF FAIL`: the routing rules and LVS fail on those violations
+Its detailed route ended with 79 violations, all at the mouth of the first
+south channel, and a sign-off of the router's database ended in
+`SIGNOFF FAIL`: the routing rules and LVS fail on those violations
 (11 shorts), setup misses by 357 ps at the slow corner and hold by 40 ps at
-the fast corner. The final revision of this RTL has been routed only with
-the earlier flow (the fifteenth pass, `runs/26_fifteenth_pass.rst`), without
-a violation and 431 ps short of the clock before its ECO, whose end is not
+the fast corner. Its ECO ran out of memory beside that sign-off, so the
+whole `make signoff` has not been seen to end on this RTL.
+
+The flow now keeps the base's south channel mouths at half density for
+global placement (the seventeenth pass, `runs/29_south_channel_mouths.rst`).
+The base's global route then converges in 16 passes with no gcell over
+capacity at the mouths, and ends its stage at -172.9 ps of setup and
+-12.7 ps of hold. Its detailed route, ECO, fill and sign-off have not ended
+on this flow. The final revision keeps the mouths free, since its global
+route failed with them. Its flow is that of the sixteenth pass, on which it
+has been taken through its global route only (-162.2 ps of setup and
+-14.1 ps of hold at the stage's end). The fifteenth pass
+(`runs/26_fifteenth_pass.rst`) routed it without a violation with an
+earlier flow, 431 ps short of the clock before its ECO, whose end is not
 recorded.
 
 The last base whose router database was clean and signed off is the
@@ -47,7 +55,9 @@ its own configuration, `signoff/jpf_final.toml`.
 Each figure names its run. "Sixteenth pass" is
 `runs/27_base_global_route.rst`, the base of main's RTL with the flow of
 `f51aac1`, whose placement and tree stage repeat the fifteenth pass's
-exactly. "Fifteenth pass" is `runs/26_fifteenth_pass.rst`, built from clones
+exactly. "Seventeenth pass" is `runs/29_south_channel_mouths.rst`, the
+same RTL from clean clones of `4f3f3e8` with the mouth blockage of
+`b025b2b`. "Fifteenth pass" is `runs/26_fifteenth_pass.rst`, built from clones
 of `a11a848` (flow of `941f2b8`), the layout of main's RTL, routed on the
 final revision only. "Fourteenth pass" is
 `runs/24_fourteenth_pass.rst`, of `deceaee`. "Thirteenth pass" is
@@ -184,7 +194,11 @@ Each miss has its row in `signoff/pending`, with its cause.
 - `make signoff` of the base has not been seen to end on main's RTL. The
   detailed route of the sixteenth pass left 79 violations at the first
   transition table's north-west corner, where the global route was last
-  over capacity, and the ECO's route, which would go on from them, runs
+  over capacity. The flow now keeps that mouth at half density for global
+  placement, and the seventeenth pass's global route has no gcell over
+  capacity there (`runs/29_south_channel_mouths.rst`), but its detailed
+  route has not ended, so whether the violations are gone is not known.
+  The ECO's route, which would go on from them, runs
   about as long as a full route and needs about 40 GB. It ran out of memory
   beside a sign-off run (`runs/28_base_route_signoff.rst`), so the ECO's
   effect on this layout is not measured. Hold at the global-route stage's
@@ -194,6 +208,9 @@ Each miss has its row in `signoff/pending`, with its cause.
   400.8 ps on gated leaves routed round the keep-out and the macros.
 - The final revision has been taken through the global-route stage with
   the flow of `f51aac1` (`runs/28_base_route_signoff.rst`), but not routed.
+  With the south channel mouths at half density its global route ended over
+  capacity after repair (GRT-0116), so the final keeps them free
+  (`SOUTH_MOUTH_DENSITY = 0`).
 - The final revision of main's RTL routed without a violation on the
   fifteenth pass, but before the ECO it misses setup by 431 ps at the slow
   corner and hold by 12 ps at the fast corner, and its ECO and sign-off had
