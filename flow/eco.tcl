@@ -114,6 +114,42 @@ if {![llength $failing]} {
 utl::info FLW 501 "ECO repairs [join $failing {, }]"
 
 # Netlist before repair
+# A cell's footprint is its size with the shapes of its pins and of its
+# routing-layer obstructions. The kit's three threshold voltages share one
+# footprint and differ only in their implant layers, so a threshold-voltage
+# swap keeps the cell in place and its nets keep their wires.
+proc box_layer {box} {
+  set layer [$box getTechLayer]
+  if {$layer ne "NULL"} {
+    return [$layer getName]
+  }
+  return [[$box getTechVia] getName]
+}
+
+proc footprint {master} {
+  global footprints
+  set name [$master getName]
+  if {[info exists footprints($name)]} {
+    return $footprints($name)
+  }
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [box_layer $box] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [$layer getType] ni {ROUTING CUT}} continue
+    lappend shapes [list OBS [box_layer $box] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set footprints($name) [lsort $shapes]
+  return $footprints($name)
+}
+
 proc net_pins {block} {
   set pins_of [dict create]
   foreach net [$block getNets] {
@@ -122,7 +158,7 @@ proc net_pins {block} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
-        [[$inst getMaster] getName] [$inst getOrient] {*}[$inst getLocation]]
+        [footprint [$inst getMaster]] [$inst getOrient] {*}[$inst getLocation]]
     }
     dict set pins_of [$net getName] [lsort $pins]
   }
@@ -130,8 +166,10 @@ proc net_pins {block} {
 }
 
 set masters_before [dict create]
+set footprints_before [dict create]
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  dict set footprints_before [$inst getName] [footprint [$inst getMaster]]
 }
 set pins_before [net_pins $block]
 
@@ -162,17 +200,20 @@ if {[catch {repair_timing_helper -hold -max_buffer_percent $::env(ECO_HOLD_BUFFE
   utl::warn FLW 502 "hold repair stopped: $message"
 }
 
-# Cells added, removed and resized
+# Cells added, removed, resized and swapped in threshold voltage
 set added 0
 set resized 0
+set swapped 0
 set present [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   dict set present $name 1
   if {![dict exists $masters_before $name]} {
     incr added
-  } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+  } elseif {[dict get $footprints_before $name] ne [footprint [$inst getMaster]]} {
     incr resized
+  } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+    incr swapped
   }
 }
 set removed 0
@@ -181,20 +222,20 @@ foreach name [dict keys $masters_before] {
     incr removed
   }
 }
-utl::info FLW 503 "repair added $added cells, removed $removed and resized $resized"
-if {$added + $removed + $resized == 0 && $routed_clean} {
+utl::info FLW 503 "repair added $added cells, removed $removed, resized $resized and swapped $swapped in threshold voltage"
+if {$added + $removed + $resized + $swapped == 0 && $routed_clean} {
   report_lines [list "ECO: repair changed no cell, 5_2_route.odb is left unchanged"]
   exit
 }
 
 # Legalization of new and resized cells
-# Every other placed cell is LOCKED while the placer runs, so that only new
-# and resized cells move, and PLACED again after it.
+# Every other placed cell, swapped ones included, is LOCKED while the placer
+# runs, so that only new and resized cells move, and PLACED again after it.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
-      && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $footprints_before $name]
+      && [dict get $footprints_before $name] eq [footprint [$inst getMaster]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -320,6 +361,7 @@ lappend lines [format "%-28s %12s %12s" "router violations" $violations_before $
 lappend lines [format "%-28s %12s %12s" "cells added" "" $added]
 lappend lines [format "%-28s %12s %12s" "cells removed" "" $removed]
 lappend lines [format "%-28s %12s %12s" "cells resized" "" $resized]
+lappend lines [format "%-28s %12s %12s" "threshold-voltage swaps" "" $swapped]
 lappend lines [format "%-28s %12s %12s" "nets routed again" "" $rerouted]
 lappend lines [format "%-28s %12s %12s" "global route overflow" "" $overflow]
 report_lines $lines
