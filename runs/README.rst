@@ -611,3 +611,21 @@ give the figure.
      - none after 21 passes, 2,826,809 um of wire; over capacity after the repair's incremental route
      - -
      - 169,215 cells after synthesis
+   * - Eighteenth pass, base, from a clean clone (``30_eighteenth_pass.rst``)
+     - RTL ``a11a848``, flow ``47433e5``
+     - global-route stage; detailed route not started
+     - -68.7 after placement repair, -14.03 after the tree stage, -329.4 on the global route before repair, -172.9 at the stage's end
+     - -0.52 after the tree stage, -10.2 at the stage's end
+     - +4.99 ps after the tree stage, 2,716 hold buffers; -81.7 ps on 1,983 endpoints on the global route before repair, -12.7 ps at the stage's end
+     - none after 15 extra passes, 2,710,824 um of wire
+     - -
+     - 157,772 cells after synthesis, 51.0% utilization on the global-route database
+   * - Eighteenth pass, final, from a clean clone (``30_eighteenth_pass.rst``)
+     - RTL ``a11a848``, flow ``47433e5``
+     - detailed route, in its first iteration when recorded
+     - -200.2 after placement repair, -83.60 after the tree stage, -458.5 on the global route before repair, -162.2 at the stage's end
+     - -15.9 after the tree stage, -51.7 at the stage's end
+     - +3.85 ps after the tree stage, 3,319 hold buffers; -46.3 ps on 561 endpoints on the global route before repair, -14.1 ps at the stage's end
+     - none after 17 extra passes, 2,825,618 um of wire
+     - -
+     - 169,215 cells after synthesis

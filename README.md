@@ -16,27 +16,27 @@ chunks (`runs/22_status_wait.rst`) and when a host reset follows such a wait
 revisions except two listed rate cases in which short records follow a long
 one.
 
-The base of that RTL was routed with the flow of `f51aac1` (the sixteenth
-pass, `runs/27_base_global_route.rst` and `runs/28_base_route_signoff.rst`).
-Its detailed route ended with 79 violations, all at the mouth of the first
-south channel, and a sign-off of the router's database ended in
-`SIGNOFF FAIL`: the routing rules and LVS fail on those violations
-(11 shorts), setup misses by 357 ps at the slow corner and hold by 40 ps at
-the fast corner. Its ECO ran out of memory beside that sign-off, so the
-whole `make signoff` has not been seen to end on this RTL.
+No layout of that RTL has been through `make signoff` to its end. The
+eighteenth pass (`runs/30_eighteenth_pass.rst`) took both revisions from
+clean clones through the global-route stage, where the base ends at
+-172.9 ps of setup and -12.7 ps of hold and the final at -162.2 ps and
+-14.1 ps at the slow and fast corners. The base keeps its south channel
+mouths at half density for global placement, so that its global route has
+no gcell over capacity there (`runs/29_south_channel_mouths.rst`). The
+final keeps them free, since its global route failed with them. The final's
+detailed route was running when that record was written, and the base's
+has not run on this flow. Its last detailed route, on the sixteenth pass
+without the blockage, ended with 79 violations at the first mouth, and a
+sign-off of that router database failed on routing and LVS (11 shorts) and
+on timing (`runs/28_base_route_signoff.rst`).
 
-The flow now keeps the base's south channel mouths at half density for
-global placement (the seventeenth pass, `runs/29_south_channel_mouths.rst`).
-The base's global route then converges in 16 passes with no gcell over
-capacity at the mouths, and ends its stage at -172.9 ps of setup and
--12.7 ps of hold. Its detailed route, ECO, fill and sign-off have not ended
-on this flow. The final revision keeps the mouths free, since its global
-route failed with them. Its flow is that of the sixteenth pass, on which it
-has been taken through its global route only (-162.2 ps of setup and
--14.1 ps of hold at the stage's end). The fifteenth pass
-(`runs/26_fifteenth_pass.rst`) routed it without a violation with an
-earlier flow, 431 ps short of the clock before its ECO, whose end is not
-recorded.
+A clean build of the base takes about four hours to the end of its global
+route and about 9 h 20 min to the end of sign-off without the ECO, whose
+route ran about as long again on the sixteenth pass. Detailed routing
+needs nearly all of the machine's memory, so the revisions route one at a
+time. The ECO now keeps the wires of cells that change only threshold
+voltage, which are most of the resizer's moves (`0fa6331`). That change
+has run on the kit's `gcd` example only.
 
 The last base whose router database was clean and signed off is the
 thirteenth pass, of the RTL before both record-buffer mends (`a540d43`,
@@ -57,8 +57,11 @@ Each figure names its run. "Sixteenth pass" is
 `f51aac1`, whose placement and tree stage repeat the fifteenth pass's
 exactly. "Seventeenth pass" is `runs/29_south_channel_mouths.rst`, the
 same RTL from clean clones of `4f3f3e8` with the mouth blockage of
-`b025b2b`. "Fifteenth pass" is `runs/26_fifteenth_pass.rst`, built from clones
-of `a11a848` (flow of `941f2b8`), the layout of main's RTL, routed on the
+`b025b2b`. "Eighteenth pass" is `runs/30_eighteenth_pass.rst`, the same
+RTL and flow from clean clones of `47433e5`, which repeat the seventeenth
+pass's base and the final of `4f3f3e8` exactly up to the global route.
+"Fifteenth pass" is `runs/26_fifteenth_pass.rst`, built from clones of
+`a11a848` (flow of `941f2b8`), the layout of main's RTL, routed on the
 final revision only. "Fourteenth pass" is
 `runs/24_fourteenth_pass.rst`, of `deceaee`. "Thirteenth pass" is
 `runs/20_thirteenth_pass.rst`, built from a clone of `a540d43`, and
@@ -77,14 +80,14 @@ that rest on the SRAMs' typical-only Liberty are estimates.
 | Bench | every run passes | 14 of 16 items, the two listed rate runs failing | same run | open |
 | Coverage and mutants | 90% of lines and branches; 85% of 30 and 70% of 20 mutants | cannot run while a bench run fails; on a copy of `26ed57f` whose two listed runs only print their figures, 100% of 2,106 lines, 99.9% of branches (706 of 707), 30 of 30 and 19 of 20 mutants | `signoff run --only coverage,mutants` on that copy | open |
 | Cells | sign-off's bar of 150,000 without buffers and ties | 157,772 after synthesis, 140,708 as sign-off counts them; about three times the requirements' estimate of 50,000 | `signoff run --only size` on the fifteenth pass's synthesis | met |
-| Utilization (specification's measure) | 50% | 51.0% (23,883 um2 of scan netlist cells over 46,862 um2, 50.96%) | `make check-floorplan` on the fifteenth pass's `gpl.odb` | met within the check's 1% |
+| Utilization (specification's measure) | 50% | 51.0% (23,883 um2 of scan netlist cells over 46,862 um2, 50.96%) | `make check-floorplan` on the eighteenth pass's base global-route database | met within the check's 1% |
 | Floorplan and scan rules (keep-out, pin sides, macro rows, 12 chains) | as specified | all held | same run | met |
 | Setup at placement, `core_clk` (SS) | WNS no worse than -47 ps | -87.9 ps (TNS -2.13 ns) after detailed placement and repair, from -391.2 ps | fifteenth pass | missed |
 | Clock tree (SS, placement parasitics) | skew about 60 ps for `core_clk`, 40 ps for `host_clk`; slew 60 ps | `core_clk` registers 576.7 to 628.3 ps (51.7 ps), gated registers 543.5 to 629.6 ps (86.1 ps), SRAMs 474.2 to 605.2 ps; `host_clk` 139.9 to 154.3 ps (14.5 ps); clock slew at most 61.1 ps | fifteenth pass | missed (gated spread and slew) |
 | Hold and setup after the tree stage (SS and FF, placement parasitics) | no endpoint | hold +4.57 ps after 3,183 hold buffers; setup -14.2 ps (23 endpoints, TNS -0.04 ns) | fifteenth pass | hold met, setup missed |
 | Scan shift through the 12 chains | every bit through | 30,483 flops in 12 chains, every bit out as shifted in | `make check-scan` in the thirteenth pass sign-off, on `6_final.odb` | met |
-| Global routing | no overflow | none after 33 passes (65 minutes), 2,766,623 um of wire | sixteenth pass | met |
-| Timing on the global route (global-route parasitics) | nearly met before detailed routing | before the stage's repair setup -521.1 ps (1,923 endpoints) and hold -78.3 ps (444 endpoints), gated registers 577.6 to 758.2 ps with up to 288.7 ps of clock slew; at the stage's end setup -226.7 ps (TNS -12.7 ns) and hold -40.9 ps, gated registers 577.9 to 801.1 ps with up to 412.1 ps of clock slew | sixteenth pass | open |
+| Global routing | no overflow | none after 15 extra passes (34 minutes), 2,710,824 um of wire | eighteenth pass | met |
+| Timing on the global route (global-route parasitics) | nearly met before detailed routing | before the stage's repair setup -329.4 ps (1,215 endpoints) and hold -81.7 ps (1,983 endpoints), gated registers 655.9 to 788.5 ps with up to 137.6 ps of clock slew; at the stage's end setup -172.9 ps (TNS -10.2 ns) and hold -12.7 ps, gated registers 656.2 to 782.1 ps with up to 166.9 ps of clock slew | eighteenth pass | open |
 | Verdict latency | 16 cycles, 12 + ceil(n/4) above four events | 13 cycles for a last chunk of four events, 17 for the review's 20-event chunk (limit 17) | `make check-latency` on `a11a848` | met |
 | Four-state reset simulation (Icarus) | no control output unknown after reset | `in_credit`, `out_valid` and the beat fields known in every cycle after reset | `make check-reset` on `a11a848` | met |
 | Die area (sign-off goal) | 73,765 to 73,766 um2 | 73,765.5 um2 (331.56 x 222.48 um) | third pass | met |
@@ -129,7 +132,7 @@ The final revision:
 | Verdict latency and four-state reset | as the base | 13 cycles for a last chunk of four events, 17 for the 20-event chunk; every control output known | `make check-latency check-reset VARIANT=final` on `a11a848` | met |
 | Setup at placement, `core_clk` (SS) | WNS no worse than -47 ps | -201.4 ps (TNS -45.0 ns) after detailed placement and repair, from -545.2 ps | fifteenth pass | missed |
 | Tree stage (SS, placement parasitics) | no hold or setup endpoint | hold +3.85 ps after 3,319 hold buffers; setup -83.6 ps (629 endpoints, TNS -15.9 ns); `core_clk` registers 542.4 to 596.3 ps, gated registers 551.8 to 602.8 ps; clock slew at most 59.2 ps | fifteenth pass | hold met, setup missed |
-| Global routing and its timing (SS) | no overflow; nearly met | none after 15 passes (22 minutes), 2,850,700 um of wire; before the stage's repair setup -438.1 ps (1,811 endpoints) and hold -108.7 ps (1,009 endpoints); at the stage's end setup -342.6 ps (TNS -103.4 ns) and hold -8.0 ps, gated registers 596.0 to 763.6 ps with up to 228.7 ps of clock slew on leaves routed round the keep-out | fifteenth pass | overflow met, timing open |
+| Global routing and its timing (SS) | no overflow; nearly met | none after 17 extra passes, 2,825,618 um of wire; before the stage's repair setup -458.5 ps (1,889 endpoints) and hold -46.3 ps (561 endpoints); at the stage's end setup -162.2 ps (TNS -51.7 ns) and hold -14.1 ps, gated registers 572.0 to 700.8 ps with up to 181.7 ps of clock slew | eighteenth pass | overflow met, timing open |
 | Detailed routing | to the router's own end | no violation after iteration 16 (2 h 07 min, peak 44.5 GB), 2,465,037 um of wire | fifteenth pass | met |
 | Setup and hold, routed, before the ECO (SS and FF, extracted) | no negative slack | setup -431.1 ps at SS (TNS -205.1 ns), -11.9 ps at FF; hold +4.5 ps at SS, -12.3 ps at FF; 581 slew and 5 capacitance violations | fifteenth pass, the ECO's first step | missed |
 | Sign-off | SIGNOFF PASS | not run: the ECO, fill and sign-off had started and not ended | fifteenth pass | open |
@@ -191,31 +194,30 @@ Each miss has its row in `signoff/pending`, with its cause.
   `a11a848`) removed those leaves but not leaves that turn a corner of the
   keep-out, and it spread the gated registers wider, so it is not in the
   flow.
-- `make signoff` of the base has not been seen to end on main's RTL. The
-  detailed route of the sixteenth pass left 79 violations at the first
-  transition table's north-west corner, where the global route was last
-  over capacity. The flow now keeps that mouth at half density for global
-  placement, and the seventeenth pass's global route has no gcell over
-  capacity there (`runs/29_south_channel_mouths.rst`), but its detailed
-  route has not ended, so whether the violations are gone is not known.
-  The ECO's route, which would go on from them, runs
-  about as long as a full route and needs about 40 GB. It ran out of memory
-  beside a sign-off run (`runs/28_base_route_signoff.rst`), so the ECO's
-  effect on this layout is not measured. Hold at the global-route stage's
-  end was -40.9 ps, because the detailed placement and incremental route
-  after hold repair moved the gated registers' clock up to 43 ps later
-  (`runs/27_base_global_route.rst`), and the routed clock slew reaches
-  400.8 ps on gated leaves routed round the keep-out and the macros.
-- The final revision has been taken through the global-route stage with
-  the flow of `f51aac1` (`runs/28_base_route_signoff.rst`), but not routed.
-  With the south channel mouths at half density its global route ended over
-  capacity after repair (GRT-0116), so the final keeps them free
-  (`SOUTH_MOUTH_DENSITY = 0`).
+- `make signoff` has not been seen to end on main's RTL for either
+  revision. A clean build of the base takes about 9 h 20 min to the end of
+  sign-off before the ECO, and detailed routing needs nearly all of the
+  machine's memory (`runs/30_eighteenth_pass.rst`). The sixteenth pass's
+  detailed route left 79 violations at the first transition table's
+  north-west corner, where the global route was last over capacity
+  (`runs/28_base_route_signoff.rst`). The flow now keeps that mouth at half
+  density for global placement, and the global route has no gcell over
+  capacity there, but the base has not been routed on this flow, so whether
+  the violations are gone is not known. The ECO's route, which would go on
+  from them, ran about as long as a full route and needs about 40 GB, and
+  it ran out of memory beside a sign-off run. The ECO now keeps the wires
+  of cells swapped in threshold voltage (`0fa6331`), which has run on the
+  kit's `gcd` example only. The routed clock slew reached 400.8 ps on the
+  sixteenth pass, on gated leaves routed round the keep-out and the macros.
+- The final revision of main's RTL has been taken through the global-route
+  stage on the current flow (eighteenth pass), and its detailed route was
+  running when that record was written. With the south channel mouths at
+  half density its global route ended over capacity after repair
+  (GRT-0116), so the final keeps them free (`SOUTH_MOUTH_DENSITY = 0`).
 - The final revision of main's RTL routed without a violation on the
-  fifteenth pass, but before the ECO it misses setup by 431 ps at the slow
-  corner and hold by 12 ps at the fast corner, and its ECO and sign-off had
-  not ended. Detailed routing peaks near 45 GB, so on this machine each
-  revision routes with nothing of size beside it.
+  fifteenth pass, with the flow of `941f2b8`, but before the ECO it misses
+  setup by 431 ps at the slow corner and hold by 12 ps at the fast corner,
+  and its ECO and sign-off had not ended.
 - The flow's ECO (`flow/eco.tcl`) reached its end on the thirteenth pass
   only once it removed the descriptor queue's scan-enable wires before its
   route (`d973f28`), and then left setup 717 ps worse (-1,130.9 ps at SS).
