@@ -172,11 +172,17 @@ Detailed routing
 ----------------
 
 The final's detailed route started from its global route at fourteen
-threads as soon as that stage ended. Its first iteration reached 30% with
-29,715 violations after about 25 minutes, at about 27 GB of memory::
+threads as soon as that stage ended. Its first iteration ended with about
+as many violations as the fifteenth pass's (130,044), and reached the
+router's peak of memory::
 
-   [INFO DRT-0195] Start 0th optimization iteration.
-       Completing 30% with 29715 violations.
+   [INFO DRT-0199]   Number of violations = 129076.
+   [INFO DRT-0267] cpu time = 11:42:20, elapsed time = 00:55:52, memory = 3705.75 (MB), peak = 47810.07 (MB)
+
+Its second iteration had reached 80% after about an hour, with 55,705
+violations, when this record was written, two hours into the route. The
+fifteenth pass's route ended without a violation after 2 h 07 min, so this
+one runs slower.
 
 The base's detailed route did not start in this pass, since the two
 routes do not fit in the machine's memory together.

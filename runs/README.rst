@@ -622,7 +622,7 @@ give the figure.
      - 157,772 cells after synthesis, 51.0% utilization on the global-route database
    * - Eighteenth pass, final, from a clean clone (``30_eighteenth_pass.rst``)
      - RTL ``a11a848``, flow ``47433e5``
-     - detailed route, in its first iteration when recorded
+     - detailed route, in its second iteration when recorded (129,076 violations after the first)
      - -200.2 after placement repair, -83.60 after the tree stage, -458.5 on the global route before repair, -162.2 at the stage's end
      - -15.9 after the tree stage, -51.7 at the stage's end
      - +3.85 ps after the tree stage, 3,319 hold buffers; -46.3 ps on 561 endpoints on the global route before repair, -14.1 ps at the stage's end
